@@ -1,0 +1,200 @@
+Garfish-BPI interface
+=====================
+
+This is what the traversal unit, the L1 data cache and system software see
+of Garfish-BPI: its ports, its registers, and the outcome wherever two
+requests meet on one address or resource. Timing is given in cycles of the
+clock named for each port.
+
+Ports
+-----
+
+Job input (core_clk, north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ======  ==========================================
+Signal              Dir    Width   Meaning
+==================  =====  ======  ==========================================
+job_valid           in     1       a job is offered
+job_ready           out    1       the block takes a job at this edge
+job_ray             in     224     origin x, y, z, direction x, y, z, t-max
+job_tag             in     8       returned with the result
+job_slot            in     8       patch buffer slot of the patch
+==================  =====  ======  ==========================================
+
+A job is accepted at a rising edge of ``core_clk`` at which ``job_valid``
+and ``job_ready`` are both 1. The block holds up to four accepted jobs that
+are not yet on a tile. ``job_ready`` comes from a flop and is 0 when the
+queue will be full in the next cycle, when ENABLE is 0, and during a core
+reset. The traversal unit may hold ``job_valid`` high for as long as it
+likes, and may change the job while ``job_ready`` is 0.
+
+Result output (core_clk, north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ======  ==========================================
+Signal              Dir    Width   Meaning
+==================  =====  ======  ==========================================
+res_valid           out    1       a result is offered
+res_ready           in     1       the traversal unit takes it at this edge
+res_tag             out    8       the job's tag
+res_hit             out    1       1 for a hit
+res_t               out    32      FP32 t of the hit, +0 on a miss
+res_u               out    32      FP32 u of the hit, +0 on a miss
+res_v               out    32      FP32 v of the hit, +0 on a miss
+==================  =====  ======  ==========================================
+
+A result is delivered at an edge with ``res_valid`` and ``res_ready`` both
+1. Once ``res_valid`` is 1 the result and ``res_valid`` hold until the
+result is taken. Every accepted job returns exactly one result, in any
+order: results are matched by tag. ``res_ready`` may stay low for any time
+and no result is lost. The other outputs are undefined while ``res_valid``
+is 0.
+
+Patch fill (core_clk, south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ======  ==========================================
+Signal              Dir    Width   Meaning
+==================  =====  ======  ==========================================
+fill_valid          in     1       a beat is offered
+fill_ready          out    1       the block takes a beat at this edge
+fill_slot           in     8       slot being written
+fill_beat           in     2       beat number 0 to 2 (3 is discarded)
+fill_data           in     128     patch words 4k to 4k+3 of beat k
+==================  =====  ======  ==========================================
+
+Beat k writes patch words 4k to 4k+3 of the slot (word 4k in
+``fill_data[31:0]``). The beats of one slot may come in any order, with
+other traffic between them, because each names its beat. A slot holds its
+words until they are written again. After reset the contents of the patch
+buffer are undefined until filled.
+
+APB (pclk, west edge)
+~~~~~~~~~~~~~~~~~~~~~
+
+APB3 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+``apb_pready`` and ``apb_pslverr``. ``apb_pready`` comes from a flop, so
+every access has at least one wait state. Counter reads wait for the core
+domain and take a few more.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ======  ==========================================
+Signal              Dir    Width   Meaning
+==================  =====  ======  ==========================================
+core_clk            in     1       900 MHz core clock
+core_rst_n          in     1       core reset, active low, asynchronous
+pclk                in     1       100 MHz APB clock
+presetn             in     1       APB reset, active low, asynchronous
+scan_en             in     1       scan shift enable, 0 in normal operation
+test_mode           in     1       opens every clock gate, 0 in normal operation
+scan_in             in     11      chain inputs
+scan_out            out    11      chain outputs
+==================  =====  ======  ==========================================
+
+Chains 0 to 3 run through the west tiles, 4 to 7 through the east tiles,
+8 and 9 through the top's own core_clk flops and 10 through the pclk
+flops.
+
+Registers
+---------
+
+Addresses are byte addresses. Accesses are 32 bits wide. ``apb_pslverr``
+is 1 for an access to an unmapped address, a write to a read-only
+register, a refused mask write and a counter read that meets a core reset.
+Such an access changes nothing and reads 0.
+
+=======  ================  ====  =========  ======================================
+Offset   Name              Type  Reset      Contents
+=======  ================  ====  =========  ======================================
+0x000    CTRL              RW    0          bit 0 ENABLE: jobs are accepted
+0x004    TILE_DISABLE      RW    0          bit i disables tile i, for i below
+                                            NUM_TILES; other bits read 0
+0x008    INFO              RO    see text   bits 4:0 NUM_TILES, bit 8 core domain
+                                            in reset
+0x010    JOBS_ACCEPTED     RO    0          accepted jobs, wrapping at 2^32
+0x014    RESULTS_RETURNED  RO    0          delivered results, wrapping at 2^32
+=======  ================  ====  =========  ======================================
+
+CTRL and TILE_DISABLE are reset by ``presetn`` and keep their values over a
+core reset. The counters are in the core domain and are reset by
+``core_rst_n``. A counter read copies the counter's value in the core
+domain at some cycle after the read starts, so it returns a value at least
+as large as at the start of the read.
+
+ENABLE and TILE_DISABLE act in the core domain a few core cycles after the
+write completes. While ENABLE is 0 no job is accepted, and accepted jobs are
+still dispatched and completed. A disabled tile receives no new job. A job
+that it is running completes and its result is returned.
+
+Tiles are numbered from the centre outward: tiles 0 to NUM_TILES/2 - 1 in
+the west half and the rest in the east half. An idle block gives a job to
+the lowest-numbered idle tile that is not disabled.
+
+Outcomes where requests meet
+----------------------------
+
+=====================================  ==========================================
+Case                                   Outcome
+=====================================  ==========================================
+Fill beat and dispatch read in one     The beat accepted in cycle n is written in
+cycle (single-ported SRAMs)            n+1 before any read. A dispatch read that
+                                       wants n+1 waits a cycle, and
+                                       ``fill_ready`` is 0 in the next cycle, so
+                                       the waiting read goes next.
+Job on a slot that is being filled     The job sees every beat accepted in the
+                                       same cycle as the job or earlier. Whether
+                                       it sees a beat accepted after it is not
+                                       defined, so the L1 must not refill a slot
+                                       that an accepted job still needs.
+Two write ports on one register-file   Never scheduled. If it happened, the
+entry in one cycle                     divide unit's port would win over FMA pipe
+                                       1, and pipe 1 over pipe 0.
+APB write against a counter snapshot   APB carries one access at a time, so they
+                                       cannot overlap. The snapshot copies the
+                                       counter of its own cycle.
+ENABLE or mask change against          The dispatcher uses the synchronized value
+dispatch                               of its own cycle. A job already given to
+                                       a tile completes there. Bits of the mask
+                                       may take effect one core cycle apart.
+Results from both halves in one cycle  The arbiter takes one and the other half
+                                       waits. It alternates between the halves
+                                       when both have results.
+Mask write that disables every         Refused with ``apb_pslverr``. The mask
+populated tile                         keeps its old value.
+=====================================  ==========================================
+
+Resets
+------
+
+Each reset is synchronized in its own domain, for assertion as well as
+release, so the outputs of the block only change just after a rising edge
+of their clock. In the first cycle of a synchronized reset ``job_ready``,
+``fill_ready`` and ``res_valid`` (``apb_pready`` on the APB side) fall;
+one cycle later the logic behind them is reset.
+
+================  ==============================================================
+Reset alone       Effect
+================  ==============================================================
+core_rst_n        Every accepted job, beat in flight and result is discarded and
+                  the counters are cleared. The traversal unit must treat the
+                  jobs it had in flight as lost. CTRL and TILE_DISABLE keep their
+                  values. INFO bit 8 reads 1 while the core is in reset. A
+                  counter read in progress, or started during the reset, ends
+                  with ``apb_pslverr``. The patch buffer keeps its contents, but
+                  a fill that was interrupted must be sent again.
+presetn           CTRL and TILE_DISABLE return to 0, so the core stops accepting
+                  jobs once the synchronized ENABLE falls, and accepted jobs
+                  complete. An APB access in progress is dropped. A counter
+                  read's handshake returns to idle.
+================  ==============================================================
+
+Minimum low time: ``core_rst_n`` 40 core_clk cycles and at least 3 pclk
+cycles; ``presetn`` 4 pclk cycles. After ``core_rst_n`` rises, ``job_ready``
+and ``fill_ready`` rise within four core cycles (ENABLE permitting), and a
+job or beat offered from the first cycle after the reset is taken then.
+After ``presetn`` rises the first APB access may start in the next pclk
+cycle.
