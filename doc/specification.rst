@@ -97,8 +97,9 @@ with these rules, which the model and the RTL follow bit for bit:
   with the sign of the exact result. If it is 2^128 or more the result is
   an infinity of that sign.
 * Every NaN result is the quiet NaN 0x7FC00000. NaN inputs give it too.
-* FMA(x, y, z) = x*y + z with one rounding. An exact zero sum is +0 unless
-  both x*y and z are negative zeros or the sum of two negative values.
+* FMA(x, y, z) = x*y + z with one rounding. A zero or subnormal x or y
+  makes x*y a zero with the sign x XOR y (after the sign controls). An exact
+  zero sum is +0, except that two zero terms that are both -0 give -0.
   Invalid cases (0 * inf, inf - inf) give NaN.
 * DIV(x, y) = x / y correctly rounded. x/0 with finite non-zero x is an
   infinity with the XOR of the signs; 0/0 and inf/inf are NaN; x/inf is a
@@ -109,6 +110,9 @@ with these rules, which the model and the RTL follow bit for bit:
 The FMA pipes take sign controls with each operation: the product may be
 negated, the addend may be negated, or the product may take the sign of
 the addend (copysign), which forms b + sign(b)*sqrt(D) in one operation.
+The addend is negated first, and copysign then copies the sign of the
+negated addend. The controls set the sign of zero and infinite products
+too.
 
 The order of every operation, from the job's words to t, u and v, is
 given in the section on the tile schedule.
@@ -171,3 +175,110 @@ in R+10. Its next operation may be read in R+9 at the earliest.
 
 Latency of a dependent operation, read cycle included: FMA 4 cycles,
 divide or square root 10.
+
+Top level
+---------
+
+Job path
+~~~~~~~~
+
+An accepted job waits in a four-entry queue whose storage is also the
+input register. ``job_ready`` is a flop loaded from the occupancy of the
+next cycle, with this cycle's accept and dispatch counted, so the queue
+never takes a fifth job. The dispatcher gives the head job to the
+lowest-numbered idle tile that is not disabled. It reads the six SRAMs of
+the patch buffer at ``job_slot``, wakes the tile one cycle ahead, and sends
+the ray and patch words (608 bits), the tag and the tile's load strobe out
+on the job spine.
+
+The spine is one broadcast bus per half of the row of tiles. It has a
+launch register at the centre and one re-timing register between the
+fourth and fifth tile of each half. The synchronized core reset travels
+with it, and the four inner tiles of each half take their reset through
+one extra register, so every tile leaves reset in the same cycle.
+
+Results
+~~~~~~~
+
+Each half has a pipelined collector that carries results toward the centre
+in slots. A tile with a result puts it into an empty slot as the slot
+passes. A tile that has waited for a fixed number of cycles stops the
+tiles outside it from using slots until its own result is taken, so no
+tile can be starved by its neighbours. The arbiter alternates between the
+halves into a two-entry output buffer, so ``res_ready`` drives only local
+flops. A result is never dropped: a tile whose result is not taken keeps
+it and takes no new job.
+
+Patch buffer
+~~~~~~~~~~~~
+
+Six ``fakeram_256x64`` macros behind the ``patch_ram`` wrapper hold 256
+patches of 384 bits. SRAM k holds patch words 2k (bits 31:0) and 2k+1
+(bits 63:32). The SRAMs are single-ported, so a fill beat and a dispatch
+read cannot share a cycle. A beat accepted in cycle n is written in cycle
+n+1 ahead of any read, and ``fill_ready`` falls for a cycle after a beat
+has made a read wait, so the read goes next. A job therefore sees every
+beat accepted in its own cycle or earlier.
+
+The platform's simulation model of the macro ORs a write into the old
+word and returns X after an idle cycle. The project has its own model, in
+which a write replaces the word and the output holds between reads. The
+bench and sign-off use it. The macro's Liberty is a typical view only, so
+its instances get a 10% timing derate and every figure that rests on it is
+an estimate.
+
+APB register block
+~~~~~~~~~~~~~~~~~~
+
+The register block runs on ``pclk`` at the west end of the row. ENABLE and
+the per-tile disable mask reach the core domain through two-flop
+synchronizers, bit by bit, because a transient mix of old and new bits only
+delays a dispatch. Counter reads use a four-phase request and acknowledge
+handshake into a holding register in the core domain, which the APB side
+reads as qualified data once it sees the acknowledge. Either reset returns
+the handshake to idle. The register map is in the interface description.
+
+Cycle budget
+------------
+
+=========================================  ======================
+Step                                       Cycles
+=========================================  ======================
+tile schedule L                            see the tile schedule
+handoff: collection, free status,          at most 14
+dispatch, SRAM read, spine, load
+tile interval, L plus handoff              at most 160
+acceptance to result without contention    at most 176
+=========================================  ======================
+
+Sixteen tiles accept a job every 10 cycles when a tile finishes one every
+160 cycles, and twelve tiles every 14 cycles.
+
+Scan and clock gating
+---------------------
+
+Every flop but the reset synchronizers is a scan flop. ASAP7's scan flop
+(SDFH) has only an inverted output, so the chains invert from flop to flop,
+and no scan flop has an asynchronous reset, which is why every reset here
+is synchronous. Each tile has four chains. The top strings chain k of
+every tile of a half into one chain, and stitches its own core_clk flops
+into two chains and its pclk flops into one. Chains stay inside one clock
+domain and never end on a synchronizer's first stage.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, opened by
+``test_mode``. Each tile has a root gate, which opens one cycle before a
+load and closes when the tile is idle with no result held, and leaf gates
+for the FMA stages, the divide unit, each register-file entry and each
+operand word. The synchronized reset is ORed into every enable.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 3% of the supply per rail, shared out as 1.0%
+inside a tile and 2.0% in the top's grid, because the drops of the two
+levels add. The top's IR analysis loads its grid with its own cells, 1.5 mW
+for each SRAM, and every tile instance at the power measured in the tile's
+own run under the sustained workload, drawn at the tile's M5 straps with all
+tiles active. Without the tiles' current the top's grid would be judged at
+a small fraction of its real load. The top is fed at bump sites on its M9
+straps, modelled on a 50 um grid.

@@ -12,7 +12,7 @@ module ICGx2_ASAP7_75t_L (
 
   always_latch begin
     if (!CLK)
-      open_latch <= ENA | SE;
+      open_latch = ENA | SE;
   end
 
   assign GCLK = CLK & open_latch;
