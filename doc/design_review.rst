@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. A second review of the plan added the
+cases R-1 to R-5. Each row gives the failing case, the fix and the test or
+run that covers it. Bench runs are named by their plusargs
+(``test=workload`` and so on, see the test plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A read cycle plus four FMA stages costs 5 cycles per dependent
+       operation; with L near 150 and 12 cycles of handoff a tile needs 162
+       cycles a job, so sixteen tiles miss one job per 10 cycles.
+     - high
+     - Three FMA stages after the read cycle (4 cycles a dependent
+       operation), divide 9 cycles after its read, L capped at 146 with the
+       handoff counted.
+     - Schedule report of the model (L, handoff); ``test=workload``
+       (``cycles_per_job``, ``tiles``); ``test=latency``.
+   * - DR-2
+     - Both roots in flight need about 26 live words plus 12 shared ones,
+       more than 16 register-file entries.
+     - high
+     - The operand registers are write targets too; the model allocates
+       registers and reports the peak of live words.
+     - Schedule report (peak live words); ``test=random`` and
+       ``test=directed`` bit-exact against the model.
+   * - DR-3
+     - A tile that powers up idle keeps its root gate closed, so its flops
+       see no edge in reset and a result-valid flop that powered up at 1
+       offers a phantom result.
+     - high
+     - The synchronized reset is ORed into every clock gate enable.
+     - ``test=reset_both`` from a random start state; four-state reset
+       simulation.
+   * - DR-4
+     - The platform SRAM model ORs a write into the old word (1.0 then 2.0
+       reads back +inf) and gives X after an idle cycle.
+     - high
+     - The project's own model of the macro, in which a write replaces the
+       word, is used by the bench and named in sign-off.
+     - ``test=fill`` (refill with different patches).
+   * - DR-5
+     - A ready flop loaded from the current count takes a fifth job with
+       ``job_valid`` held.
+     - medium
+     - ``job_ready`` is loaded from the next cycle's occupancy; the queue
+       storage is the input register.
+     - ``test=backpressure`` (full queue with ``job_valid`` held).
+   * - DR-6
+     - With a = 0, an early-terminating divide writes a register that the
+       schedule still treats as live.
+     - medium
+     - Every divide and square root takes exactly 9 cycles after its read
+       and writes only then.
+     - ``test=directed`` (a = 0, q = 0, D < 0, NaN, infinity); the unit
+       test of the divide unit checks the write cycle for every operand
+       class.
+   * - DR-7
+     - Spine registers clocked at the tile's pin launch about 40 to 70 ps
+       before the tile's flops are clocked, so hold fails on about 2,500
+       nets.
+     - medium
+     - The top clocks each tile's pin early by the tile's insertion delay.
+     - Flat timing at the fast corner (after clock tree; not run yet).
+   * - DR-8
+     - Rows in the 10 um channels get no taps from the stock tap insertion.
+     - medium
+     - The floorplan script places a tap cell in every channel row.
+     - Early sign-off tap rule on the placed top; floorplan check in CI.
+   * - DR-9
+     - The SRAM Liberty is typical only and needs 50 ps of hold at every
+       corner.
+     - medium
+     - 10% derate on the SRAM instances, room for hold buffers in the
+       access channels, SRAM-based figures marked as estimates.
+     - Early sign-off (SDC derates); sign-off timing (not run yet).
+   * - DR-10
+     - A beat counter loses the fill framing after a core reset in mid-fill.
+     - medium
+     - Each beat carries ``fill_beat``; beat k writes SRAMs 2k and 2k+1.
+     - ``test=fill`` (core reset in mid-fill, then jobs on refilled slots).
+   * - DR-11
+     - A transfer completes at the edge where the reset is asserted while
+       the logic behind the port is already reset.
+     - medium
+     - Superseded by R-3: reset assertion is synchronized, ready and valid
+       fall first and the logic is reset one cycle later.
+     - ``test=reset_core``, ``test=reset_apb``.
+   * - DR-12
+     - Disabling every tile with jobs queued leaves them undispatched while
+       ``job_ready`` stays high.
+     - medium
+     - Mask bits at or above NUM_TILES are ignored; a write that would
+       disable every populated tile is refused with ``apb_pslverr``.
+     - ``test=mask``.
+   * - DR-13
+     - A toggle handshake for counter snapshots returns a stale value after
+       a core reset alone.
+     - medium
+     - Four-phase request and acknowledge that either reset returns to
+       idle; a counter read during a core reset ends with
+       ``apb_pslverr``.
+     - ``test=reset_both`` (core reset in each cycle of a counter read).
+   * - DR-14
+     - Inner and outer tiles leave reset one cycle apart.
+     - medium
+     - One extra register on the inner tiles' reset.
+     - ``test=reset_both``; equal per-position latency after reset.
+   * - R-1
+     - With dispatch reads every cycle, the last beat of a fill waits
+       behind the reads, and a job accepted after the fill reads two new
+       beats and one old one.
+     - high
+     - A beat is written in the cycle after it is accepted, ahead of any
+       dispatch read, and ``fill_ready`` falls for a cycle so the waiting
+       read goes next. A job sees every beat accepted in its own cycle or
+       earlier.
+     - ``test=fill`` (job right after the last beat in a dispatch burst).
+   * - R-2
+     - Under slow ``res_ready`` the outer tiles of a half fill every
+       collector slot and the innermost tile never returns its result.
+     - high
+     - A tile that has waited for a fixed number of cycles blocks the tiles
+       outside it from inserting until it is served.
+     - ``test=fairness``.
+   * - R-3
+     - Reset asserted asynchronously reaches ``fill_ready``, ``job_ready``,
+       ``res_valid`` and ``apb_pready`` at any phase, inside the
+       neighbour's setup window.
+     - high
+     - Assertion is synchronized as well as release; the port flops drop
+       ready and valid first and the logic is reset one cycle later.
+     - ``test=reset_core`` and ``test=reset_apb`` (outputs change only
+       after clock edges).
+   * - R-4
+     - The top's IR-drop run loads the grid with its own cells and the
+       SRAMs only, not the sixteen tiles.
+     - high
+     - The top's IR run gives every tile instance the power of the tile's
+       own run under the workload, drawn at its M5 straps.
+     - Top-level IR drop run (not run yet).
+   * - R-5
+     - Both roots valid with the same rounded t: "smaller t" picks neither.
+     - medium
+     - Root 1 (u1) is reported when the t values are equal.
+     - ``test=directed`` (folded flat patch with t = 1 for both roots).
