@@ -1,0 +1,190 @@
+Garfish-BPI test plan
+=====================
+
+The top is verified by one self-checking testbench, ``garfish_bpi_tb``,
+written from the specification and the interface description alone. It
+sees only the ports, like the traversal unit, the L1 and system software
+do, and it reads the tile count from INFO. Expected results come from the
+model's vectors in ``tests/cases``: ``jobs_directed``, ``jobs_random`` and
+``jobs_realistic`` are computed on the first patch set (``patches_a``) and
+``jobs_refill`` on the second (``patches_b``). The sign-off command runs
+the bench once for each run below, on the RTL and on the netlists.
+
+Checks in every run
+-------------------
+
+Every run keeps a scoreboard by tag. A result must carry the tag of a job
+in flight and match the model in every bit of ``res_hit``, ``res_t``,
+``res_u`` and ``res_v``. Every accepted job must return exactly once,
+except the jobs in flight at a core reset, which are dropped from the
+scoreboard at the fourth rising edge after ``core_rst_n`` falls. The bench
+sends a job only to a slot whose three beats it has written with the
+vector's patch set, counting a beat accepted on the same edge as the job,
+and it never refills a slot while a job on it is in flight.
+
+The following port rules are checked all the time:
+
+* ``job_ready``, ``fill_ready``, ``res_valid`` and the result fields change
+  only at a rising edge of ``core_clk``; ``apb_pready``, ``apb_pslverr``
+  and ``apb_prdata`` only at a rising edge of ``pclk``.
+* An offered result and ``res_valid`` hold until the result is taken.
+* The three core flags are never unknown once the first reset has acted,
+  and are low from the fourth rising edge after ``core_rst_n`` falls
+  until the third edge after it rises. ``fill_ready``, and ``job_ready``
+  when ENABLE is set, are high at the fifth edge after it rises. The same
+  window holds for ``apb_pready`` and ``presetn``.
+* Every APB access has at least one wait state. A read that ends with
+  ``apb_pslverr`` returns 0.
+* A counter read returns a value between the bench's count at the start of
+  the read and at its end. With no traffic it returns the count exactly.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 14 36
+
+   * - Run
+     - Covers
+     - Review item
+     - Pass criterion
+   * - ``directed``
+     - Every directed vector: a = 0, q = 0, D < 0, NaN and infinite
+       inputs, equal roots. Register map: reset values, CTRL bit 0 only,
+       TILE_DISABLE bits above NUM_TILES, refused mask writes, writes to
+       read-only registers, eight unmapped addresses (some of them aliases
+       of CTRL and TILE_DISABLE).
+     - DR-6, R-5, DR-12
+     - Bit-exact results; every register as the interface description
+       gives it; ``apb_pslverr`` exactly where it is due; INFO bits other
+       than 4:0 and 8 read 0.
+   * - ``random``
+     - 600 random and 200 realistic vectors with random ``job_valid`` and
+       ``res_ready`` rates that change every 400 cycles, jobs taken back
+       while ``job_ready`` is low, counter reads in traffic.
+     - DR-2
+     - Bit-exact results; at least one job taken back.
+   * - ``backpressure``
+     - ``res_ready`` low for 500 cycles with ``job_valid`` held, then one
+       result at a time, random toggling, a second stretch low.
+     - DR-5
+     - At least NUM_TILES + 4 jobs taken while ``res_ready`` is low; none
+       taken for 200 cycles once full; never more in flight than when
+       first full; every tag returns once.
+   * - ``fill``
+     - First fill with a beat every cycle and a job every cycle, each job
+       as soon as its slot is complete; beats out of order and beat 3
+       with random data. Refill of twelve slots with the second set, each
+       started with the tiles idle together with a burst of jobs on other
+       slots, so the jobs on the slot follow its last beat in the middle
+       of dispatch reads; the other refill slots at a random beat rate. A
+       core reset after beat 0 of a refill, then beats 2 and 1 and jobs on
+       that slot.
+     - DR-4, DR-10, R-1
+     - Bit-exact results (an SRAM model that ORs a write fails the
+       refill); at least one job of the bursts accepted on the edge of the
+       last beat of its slot.
+   * - ``mask``
+     - Saturated traffic with one tile enabled (the outermost and tile 0),
+       two tiles, alternate tiles and all tiles; refused writes of the
+       full mask; ENABLE cleared with the queue full and ``job_valid``
+       held, then set again.
+     - DR-12
+     - With one tile enabled the results come at a constant interval P of
+       at most 160 cycles. With k tiles enabled, the results in a window W
+       number k W / P within k. No job is taken later than 8 core cycles
+       after the write that clears ENABLE, and every accepted job returns.
+   * - ``reset_core``
+     - Three core resets in traffic at random phases, one of 20 pclk cycles
+       with an INFO read and two counter reads inside it; a job and a beat
+       offered from the first cycle after each reset; for tiles 0,
+       NUM_TILES/2 - 1, NUM_TILES/2 and NUM_TILES - 1 alone, a job offered
+       in the first cycle after a reset.
+     - DR-11, R-3, DR-14
+     - INFO bit 8 reads 1 and counter reads end with ``apb_pslverr`` during
+       the reset; CTRL and TILE_DISABLE keep their values; counters
+       restart from 0; no result of a dropped job appears; each tile's
+       latency after the reset equals its latency from idle.
+   * - ``reset_apb``
+     - Three APB resets in traffic, each in the middle of a counter read,
+       then a read as the first access; a reset falling inside the cycle
+       in which ``apb_pready`` is high; a write of CTRL as the first access
+       after a fifth reset.
+     - DR-11, R-3, DR-13
+     - The dropped access ends without a hang; the access whose
+       ``apb_pready`` was already high completes with its data; CTRL and
+       TILE_DISABLE read 0; no job is taken later than 5 pclk and 8 core
+       cycles after ``presetn`` falls; accepted jobs still return; the
+       counters keep counting.
+   * - ``reset_both``
+     - Both resets together at their minimum lengths (40 core cycles and 3
+       pclk cycles, 4 pclk cycles) at random phases, four times, from a
+       random start state, each followed by one job per tile; then a core
+       reset of minimum length starting in each core cycle of a counter
+       read.
+     - DR-3, DR-13, DR-14
+     - Bit-exact results after every reset; the latency of each job of the
+       per-tile burst equals that after the first reset; each counter read
+       ends with ``apb_pslverr`` or the count at its start, and with
+       ``apb_pslverr`` if it completes more than 2 core cycles and 4 pclk
+       cycles after ``core_rst_n`` falls.
+   * - ``workload``
+     - Realistic vectors (mostly hits), patches filled first, then 3,200
+       cycles with ``job_valid`` and ``res_ready`` always high.
+     - DR-1
+     - Prints ``FIGURE cycles_per_job`` (mean interval between accepted
+       jobs over whole rounds of NUM_TILES jobs, from the second round) and
+       ``FIGURE tiles`` (NUM_TILES from INFO), and the steady state's
+       window for the power analysis as ``FIGURE steady_start_ns`` and
+       ``FIGURE steady_end_ns``. Passes when cycles_per_job
+       is at most 160 / NUM_TILES and exactly NUM_TILES of the first jobs
+       return within 1.5 times the first latency, so every tile worked.
+   * - ``latency``
+     - Jobs one at a time after gaps of 0, 1, 2, 7, 40 and 300 cycles, then
+       one job on each tile alone.
+     - DR-1
+     - Prints ``FIGURE latency_cycles`` (largest latency from the edge that
+       accepts the job to the edge that delivers its result). Passes at
+       176 cycles or less, with the same latency after every gap, and with
+       the job of an idle block taking tile 0's latency.
+   * - ``fairness``
+     - ``res_ready`` high one cycle in 40 for 4,500 cycles with jobs always
+       offered.
+     - R-2
+     - No job waits longer than 176 + (NUM_TILES + 11) x 40 cycles from
+       acceptance to result (1,256 cycles for 16 tiles).
+
+Bounds
+------
+
+The fairness bound follows a job through the block while one result
+leaves every 40 cycles. At most four jobs are queued ahead of it, so a
+tile is free for it after at most five deliveries. It then needs at most
+the 176 cycles of an uncontended job. Once its result is offered, at most
+NUM_TILES + 6 results can be ahead of it (the other tiles, two collector
+stages in each half and the two-entry output buffer), provided that no
+tile overtakes the same waiting result twice. That is the reading of the
+specification's rule that the bench checks: a tile that has waited must
+not be starved by tiles that are served again and again, from either side.
+
+The mask windows rest on the single-tile interval P. A tile that is fed
+without a break returns a result every P cycles, so k tiles return k W / P
+results in a window of W cycles, give or take one per tile for the phase
+at which each tile enters the window. One tile more or fewer than the mask
+allows moves the count by W / P, which is more than k for the windows of
+the run (four intervals with two tiles, three intervals with one tile).
+With half or all of the tiles enabled the windows are too short to tell a
+single tile, so those cases show that the enabled tiles keep working.
+
+ENABLE and the mask act "a few core cycles" after the write completes.
+The bench allows 8 core cycles after the completion edge: 2 for the
+synchronizer, 1 for ``job_ready`` and some margin. After ``presetn`` falls
+it allows 5 pclk cycles for the reset to clear CTRL and 8 core cycles for
+the synchronized ENABLE to close ``job_ready``.
+
+A counter read cannot know of a core reset before the reset has passed
+the core's synchronizer (2 core cycles) and the APB side's (up to 4 pclk
+cycles with the completing edge). A read that completes within that time
+of the reset's falling edge may still return the count; any later one
+must end with ``apb_pslverr``.
