@@ -114,7 +114,7 @@ Offset   Name              Type  Reset      Contents
 0x004    TILE_DISABLE      RW    0          bit i disables tile i, for i below
                                             NUM_TILES; other bits read 0
 0x008    INFO              RO    see text   bits 4:0 NUM_TILES, bit 8 core domain
-                                            in reset
+                                            in reset, other bits 0
 0x010    JOBS_ACCEPTED     RO    0          accepted jobs, wrapping at 2^32
 0x014    RESULTS_RETURNED  RO    0          delivered results, wrapping at 2^32
 =======  ================  ====  =========  ======================================
@@ -125,8 +125,8 @@ core reset. The counters are in the core domain and are reset by
 domain at some cycle after the read starts, so it returns a value at least
 as large as at the start of the read.
 
-ENABLE and TILE_DISABLE act in the core domain a few core cycles after the
-write completes. While ENABLE is 0 no job is accepted, and accepted jobs are
+ENABLE and TILE_DISABLE act in the core domain within 8 core cycles after
+the write completes. While ENABLE is 0 no job is accepted, and accepted jobs are
 still dispatched and completed. A disabled tile receives no new job. A job
 that it is running completes and its result is returned.
 
@@ -172,9 +172,11 @@ Resets
 
 Each reset is synchronized in its own domain, for assertion as well as
 release, so the outputs of the block only change just after a rising edge
-of their clock. In the first cycle of a synchronized reset ``job_ready``,
-``fill_ready`` and ``res_valid`` (``apb_pready`` on the APB side) fall;
-one cycle later the logic behind them is reset.
+of their clock. Counting the first rising edge after the pin falls as E0,
+the two synchronizer flops take the reset at E0 and E1, ``job_ready``,
+``fill_ready`` and ``res_valid`` (``apb_pready`` on the APB side) load 0
+at E2, and the logic behind them is reset at E3. A transfer that completes
+at E2 still lands in its register before it is discarded.
 
 ================  ==============================================================
 Reset alone       Effect
@@ -183,8 +185,11 @@ core_rst_n        Every accepted job, beat in flight and result is discarded and
                   the counters are cleared. The traversal unit must treat the
                   jobs it had in flight as lost. CTRL and TILE_DISABLE keep their
                   values. INFO bit 8 reads 1 while the core is in reset. A
-                  counter read in progress, or started during the reset, ends
-                  with ``apb_pslverr``. The patch buffer keeps its contents, but
+                  counter read that completes within 4 pclk cycles after
+                  ``core_rst_n`` falls may return the snapshot taken before
+                  the reset. Any later counter read in progress, or started
+                  during the reset, ends with ``apb_pslverr``. A counter read
+                  never returns any other value. The patch buffer keeps its contents, but
                   a fill that was interrupted must be sent again.
 presetn           CTRL and TILE_DISABLE return to 0, so the core stops accepting
                   jobs once the synchronized ENABLE falls, and accepted jobs

@@ -582,10 +582,20 @@ Results
 ~~~~~~~
 
 Each half has a pipelined collector that carries results toward the centre
-in slots. A tile with a result puts it into an empty slot as the slot
-passes. A tile that has waited for a fixed number of cycles stops the
-tiles outside it from using slots until its own result is taken, so no
-tile can be starved by its neighbours. The arbiter alternates between the
+in slots, with registers at the re-timing point and at the centre. A tile
+with a result puts it into an empty slot as the slot passes. Outer tiles
+see a slot first, so each tile counts the cycles its result has waited.
+At PATIENCE = 2H cycles, where H = NUM_TILES/2 is the number of tiles in a
+half, the tile becomes a candidate. One candidate at a time, chosen
+round-robin after the previous one, becomes the holder, and no tile
+outside the holder may take a slot until the holder's result is taken.
+Once a result has waited PATIENCE cycles, at most 3H - 1 other results of
+its half (23 with sixteen tiles) reach the centre ahead of it, however
+``res_ready`` behaves. With ``res_ready`` held at 1 a result waits at most
+4(H + 1) + 1 cycles (37) between ``result_valid`` and its take. Between
+acceptance and delivery the block holds at most four queued jobs, one job
+or result in each tile, two results in each collector and two in the
+output buffer. The arbiter alternates between the
 halves into a two-entry output buffer, so ``res_ready`` drives only local
 flops. A result is never dropped: a tile whose result is not taken keeps
 it and takes no new job.

@@ -1,0 +1,134 @@
+Tile layout flow
+================
+
+The tile ``bpi_tile`` is hardened once and placed as every tile of the
+top, so its netlist, floorplan and scan chains are built by a flow of their
+own, which runs from the project's root through make. Each step writes a
+database and a DEF under ``build/bpi_tile/``. The commands of synthesis,
+the router and the equivalence checker are listed in ``tools/README.rst``.
+
+========================  ==============================================
+Target                    Result
+========================  ==============================================
+``make synth-tile``       ``synth.v``, the gate netlist at the slow corner
+``make floorplan-tile``   ``2_floorplan``: die, scan flops, pins, taps,
+                          unit fences and the supply grid
+``make place-tile``       ``3_place``: scan chains, placement, repair and
+                          the timing reports in ``reports/``
+``make equiv-tile``       the placed netlist proved against the RTL
+========================  ==============================================
+
+Synthesis
+---------
+
+Synthesis reads the slow-corner libraries, LVT first and SLVT second, and
+keeps every register of the RTL under its own name and polarity, so that
+sign-off can pair them. Flops without a scan twin (``DFFHQx4``, falling
+edge, set and reset) and latches are not used, nor are the scan flops
+themselves. The clock gates that the RTL places are kept as they are.
+Logic is optimised across module borders, but each cell keeps its module's
+path in its name (``u_fma0._08208_``), which is how the floorplan finds a
+unit's cells. SLVT cells count as slightly larger than their LVT twins, so
+they stay on late paths. Their share is reported after placement and must
+not exceed 28% of the cells.
+
+Floorplan
+---------
+
+The tile is drawn for the east half of the die, with every pin on its west
+edge, which faces the centre, on M4. The clock pin is fixed at mid-height,
+and the other pins are placed next to their cells after a first placement.
+The west half mirrors the tile. The height is fixed at 115.02 um (426 rows) and
+the width follows from the cell area at 58% utilization, with 1.08 um
+between die and core on each side. The numbers of run
+``2026-12-22_tile_first`` are:
+
+=======================================  ======================
+Item                                     Value
+=======================================  ======================
+Synthesized cell area                    2789.7 um2
+Growth from scan flops (2662 flops)      194.1 um2
+Core area at 58%                         5145 um2
+Core height                              112.86 um
+Core width                               45.59 um
+Die, width rounded up to 0.432 um        47.952 x 115.020 um
+=======================================  ======================
+
+A die of 42 x 115 um would give a core of 39.84 x 112.86 um, and the same
+cells would fill 66% of it before repair. Repair adds about 8%, so we keep
+the width that 58% gives.
+
+FMA pipe 0 is fenced in a band across the bottom of the core and FMA pipe 1
+in a band across the top. The register file is fenced in a column at the
+centre of the band between them and touches both pipes' fences. The
+operand registers, read ports, divide unit, sequencer and result unit take
+the rest of the middle band, so the read network lies between the
+registers that it reads and the pipes that it feeds. The pipes are packed
+at 66%, which leaves the middle band at about 51%, because the read network
+needs more wire than the pipes. Each unit's cells are found by their module
+path (``u_fma0.*``, ``u_regfile.*``, ``u_fma1.*``). In run RUN the
+fences are:
+
+FENCES
+
+The run records in ``runs/`` show why: with the fences stacked in a column
+along the east side, global routing fell 3,000 tracks short at the register
+file's west edge, and with all bands at the mean density a trial detailed
+route of the middle band did not close. With the pipes packed at 66% it
+closed with no violation.
+
+The supply grid has M1 and M2 rails on every row and M5 straps at a pitch
+of 5.4 um. The M5 straps are the tile's supply pins, which the top joins on
+M6 and M7. Signals route on M2 to M5.
+
+Scan
+----
+
+After the floorplan every flop is rebuilt as its scan twin ``SDFH`` under
+its own name, with SE on ``scan_en``. A first placement gives the flops'
+positions, and the flow then orders them into four chains of equal length.
+Each chain takes a horizontal band of the tile and runs through it in a
+serpentine of 2.16 um rows. ``scan_in[k]`` feeds chain k, and a buffer from
+the last flop drives ``scan_out[k]``. ``SDFH`` has only an inverted output,
+so each link inverts the data, and a pattern must allow for the parity of
+its chain's length. ``build/bpi_tile/scan_chains.txt`` gives the length and
+the order of every chain. The tile has no synchronizer. At the top, the
+flops of synchronizers are named in the settings and stay plain.
+
+Placement and repair
+--------------------
+
+After the chains are stitched the ports get buffers, the design is placed
+again for timing and routability, and repair fixes slew and load and then
+setup. The
+reports also give the slack before setup repair, which is the netlist's own
+figure and the one to quote to a unit's author. The placement is legalized
+before the reports, so the DEF is legal.
+
+Port budgets
+------------
+
+Every port meets a register in the channel beside the tile, so each budget
+counts that register's own delay and a buffered wire the height of the
+tile. The budgets count from the registers' mean clock arrival.
+
+=======  ========================================  ========  ========
+Ports    Outside part                              Max (ps)  Min (ps)
+=======  ========================================  ========  ========
+inputs   clock to output 90 ps, wire 60 ps         150       20
+outputs  setup 40 ps, select 50 ps, wire 60 ps     150       0
+=======  ========================================  ========  ========
+
+The minimum input delay is the fastest clock to output of that register.
+Shift mode keeps the same budgets at a 10 ns clock and holds ``scan_en``
+and ``test_mode`` at 1.
+
+Checks
+------
+
+A step stops with an error where a pattern in the constraints matches no
+object, where an endpoint or register is not timed, where an instance's
+supply pin is on no net after the supplies are connected, where a macro is
+not fixed inside the core or overlaps another, and where SLVT cells exceed
+28% of the logic cells. The equivalence run holds ``scan_en`` at 0 and
+leaves the scan outputs out of both designs, and passes only on a proof.
