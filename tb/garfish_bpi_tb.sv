@@ -225,8 +225,13 @@ module garfish_bpi_tb;
   function automatic void finish_run();
     if (run_finished)
       return;
-    if (outstanding_count != 0 && error_count == 0)
-      fail($sformatf("%0d accepted jobs never returned", outstanding_count));
+    // no call back into fail here: the pair would recurse, which the
+    // split C++ output of Verilator cannot compile
+    if (outstanding_count != 0 && error_count == 0) begin
+      error_count++;
+      $display("BENCH FAIL %0d accepted jobs never returned (core cycle %0d, %0.3f ns)",
+               outstanding_count, core_cycle, $realtime / 1ns);
+    end
     run_finished = 1'b1;
     $display("core cycles %0d, accepted %0d, returned %0d, discarded by reset %0d",
              core_cycle, accept_total, result_total, discarded_total);
