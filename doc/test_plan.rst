@@ -6,8 +6,9 @@ written from the specification and the interface description alone. It
 sees only the ports, like the traversal unit, the L1 and system software
 do, and it reads the tile count from INFO. Expected results come from the
 model's vectors in ``tests/cases``: ``jobs_directed``, ``jobs_random`` and
-``jobs_realistic`` are computed on the first patch set (``patches_a``) and
-``jobs_refill`` on the second (``patches_b``). The sign-off command runs
+``jobs_realistic`` are computed on the first patch set (``patches_a``),
+``jobs_refill`` on the second (``patches_b``) and ``jobs_stress`` on the
+third (``patches_c``). The sign-off command runs
 the bench once for each run below, on the RTL and on the netlists.
 
 Checks in every run
@@ -37,6 +38,9 @@ The following port rules are checked all the time:
   ``apb_pslverr`` returns 0.
 * A counter read returns a value between the bench's count at the start of
   the read and at its end. With no traffic it returns the count exactly.
+* ``fill_ready`` falls only in the cycle after a beat that made a dispatch
+  read wait. Outside a reset it is therefore never low for two cycles in a
+  row, and never low when no job has been in the block for three cycles.
 
 Runs
 ----
@@ -150,10 +154,18 @@ Runs
        the job of an idle block taking tile 0's latency.
    * - ``fairness``
      - ``res_ready`` high one cycle in 40 for 4,500 cycles with jobs always
-       offered.
+       offered. Then a hand-over of the holder for every ordered pair of
+       positions in a half, in both halves at once, as described below.
      - R-2
      - No job waits longer than 176 + (NUM_TILES + 11) x 40 cycles from
-       acceptance to result (1,256 cycles for 16 tiles).
+       acceptance to result (1,256 cycles for 16 tiles). Every hand-over
+       drains within 400 cycles of ``res_ready`` rising, and the result
+       at the next position comes before the one at the outermost.
+   * - ``stress``
+     - The 5,752 stress jobs on the third patch set, streamed with every
+       handshake ready, so every tile runs about 360 of them.
+     - DR-2
+     - Bit-exact results.
 
 Bounds
 ------
@@ -167,6 +179,18 @@ stages in each half and the two-entry output buffer), provided that no
 tile overtakes the same waiting result twice. That is the reading of the
 specification's rule that the bench checks: a tile that has waited must
 not be starved by tiles that are served again and again, from either side.
+
+The hand-over test places results on chosen tiles. An idle block gives
+jobs to the lowest-numbered enabled tiles, so the bench enables a few tiles
+at a time through TILE_DISABLE. With ``res_ready`` low, six results fill
+the two entries of the output buffer and the centre and re-timing slots
+of both halves. The result at the holder position h of each half then
+waits PATIENCE cycles and becomes the holder. Results at the next position
+n, and at the outermost position where h < n < H - 1, wait behind it. When
+``res_ready`` rises, h is served and n, the first candidate after h in
+round-robin order, becomes the holder. The outermost tile sees every slot
+first, but it lies outside the holder, so its result must come after that
+of n.
 
 The mask windows rest on the single-tile interval P. A tile that is fed
 without a break returns a result every P cycles, so k tiles return k W / P
@@ -182,6 +206,19 @@ The bench allows 8 core cycles after the completion edge: 2 for the
 synchronizer, 1 for ``job_ready`` and some margin. After ``presetn`` falls
 it allows 5 pclk cycles for the reset to clear CTRL and 8 core cycles for
 the synchronized ENABLE to close ``job_ready``.
+
+The stress vectors come from ``model/vectors.py``. Each slot of the third
+patch set scales its x, y and z axes by its own powers of two, which keeps
+t, u and v but moves every product across the exponent range, up to one
+axis near 2^-125. Coordinates are small integers, powers of two, values
+such as 1 + 3 x 2^-12 whose products end in a tie, values a few units above
+a power of two, and tiny offsets. The first 64 slots put P00 at zero, and
+most rays on them pass through it, so d is parallel to q00 and every
+component of their cross product is the rounding error of one product.
+Ten more rays on each of these slots make q00y * dz end exactly in a tie
+that the tiny q00z * dy decides through the sticky bit alone. Rays are
+drawn again, a few times, until they hit, which leaves 4,379 hits among
+the 5,752 jobs.
 
 A counter read cannot know of a core reset before the reset has passed
 the core's synchronizer (2 core cycles) and the APB side's (up to 4 pclk

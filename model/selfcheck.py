@@ -97,7 +97,7 @@ def check_tie():
 def check_cases(folder, plan):
     patches = {name: [unpack_patch(v) for v in
                       read_hex(os.path.join(folder, f"patches_{name}.hex"), PATCH_DIGITS)]
-               for name in ("a", "b")}
+               for name in ("a", "b", "c")}
     for name in patches:
         if len(patches[name]) != vectors.SLOTS:
             raise AssertionError(f"patches_{name}.hex has {len(patches[name])} slots")
@@ -109,7 +109,7 @@ def check_cases(folder, plan):
 
     total = 0
     for name, image in (("directed", "a"), ("random", "a"), ("realistic", "a"),
-                        ("refill", "b")):
+                        ("refill", "b"), ("stress", "c")):
         jobs = read_hex(os.path.join(folder, f"jobs_{name}.hex"), JOB_DIGITS)
         for index, value in enumerate(jobs):
             ray, tag, slot, result = unpack_job(value)

@@ -341,6 +341,229 @@ def refill_jobs(rng, patches_b, count):
     return jobs
 
 
+# Stress set: patch image C. Values are small integers, powers of two, sparse
+# significands that make ties and short rounding errors, and tiny offsets,
+# and each slot scales its axes by powers of two, which keeps t, u and v but
+# moves every product across the exponent range. The low slots put P00 at
+# zero, so a ray through it has d parallel to q00.
+CORNER_SLOTS = range(0, 64)
+STRESS_RAYS = 20
+TIE_RAYS = 10
+
+
+def stress_value(rng, kind=None):
+    kind = kind or rng.choice(["integer", "integer", "power", "sparse", "sparse",
+                               "offset", "twelve", "low"])
+    sign = rng.choice([-1, 1])
+    if kind == "integer":
+        return float(rng.randint(-4, 4))
+    if kind == "power":
+        return sign * 2.0 ** rng.randint(-3, 3)
+    if kind == "sparse":
+        value = 1.0
+        for _ in range(rng.randint(1, 2)):
+            value += 2.0 ** -rng.choice([rng.randint(1, 23), rng.randint(10, 14),
+                                         rng.randint(14, 23)])
+        return sign * value * 2.0 ** rng.randint(-2, 2)
+    if kind == "twelve":
+        # products of two of these have 25 bits and end in a tie
+        value = 1 + rng.choice([1, 3, 5, 7, 9]) * 2.0 ** -12
+        return sign * value * 2.0 ** rng.randint(-2, 2)
+    if kind == "low":
+        value = 1 + 2.0 ** -rng.randint(17, 23)
+        if rng.random() < 0.3:
+            value += 2.0 ** -rng.randint(17, 23)
+        return sign * value * 2.0 ** rng.randint(-2, 2)
+    if kind == "tiny":
+        return sign * (1 + 2.0 ** -12) * 2.0 ** -rng.randint(36, 48)
+    value = 2.0 ** -rng.randint(24, 50)
+    if rng.random() < 0.5:
+        value *= 1 + 2.0 ** -12
+    return sign * value
+
+
+def stress_patch(rng, corner_at_zero):
+    if corner_at_zero:
+        kinds = ["integer", "power", "twelve", "low", "tiny"]
+        corners = [[stress_value(rng, rng.choice(kinds)) for _ in range(3)]
+                   for _ in range(4)]
+        corners[0] = [rng.choice([0.0, -0.0]) for _ in range(3)]
+        return [as_float32(c) for c in corners]
+    edge_kinds = ["integer", "power", "sparse"]
+    p00 = [stress_value(rng) for _ in range(3)]
+    p10 = [p00[i] + stress_value(rng, rng.choice(edge_kinds)) for i in range(3)]
+    p01 = [p00[i] + stress_value(rng, rng.choice(edge_kinds)) for i in range(3)]
+    flat = [p10[i] + p01[i] - p00[i] for i in range(3)]
+    style = rng.random()
+    if style < 0.3:
+        p11 = flat
+    elif style < 0.5:
+        p11 = [flat[i] + stress_value(rng, "offset") for i in range(3)]
+    else:
+        p11 = [flat[i] + stress_value(rng) for i in range(3)]
+    corners = [as_float32(c) for c in (p00, p10, p01, p11)]
+    for c in corners:
+        for i in range(3):
+            if c[i] == 0 and rng.random() < 0.3:
+                c[i] = -0.0
+            elif c[i] == 0 and rng.random() < 0.3:
+                c[i] = stress_value(rng, "offset")
+    return corners
+
+
+def stress_ray(rng, corners, corner_at_zero):
+    if corner_at_zero and rng.random() < 0.75:
+        # Through P00: each component of cross(q00, d) is the rounding error
+        # of one product, a few bits above its last bit for these origins
+        odd = rng.randrange(3)
+        origin = []
+        for i in range(3):
+            r = rng.choice([18, 20, 22]) if i == odd else rng.choice([19, 21, 23])
+            if rng.random() < 0.5:
+                r = r + 1 if r < 23 else r - 1
+            origin.append(rng.choice([-1, 1]) * (1 + 2.0 ** -r) * 2.0 ** rng.randint(-3, 3))
+        scale = 2.0 ** rng.randint(-3, 3)
+        return origin, [-x * scale for x in origin], rng.choice([1e30, math.inf, 1 / scale])
+    if corner_at_zero and rng.random() < 0.6:
+        kinds = rng.choice([["low"], ["twelve"], ["twelve", "tiny", "power"],
+                            ["low", "power", "integer"]])
+        origin = as_float32([stress_value(rng, rng.choice(kinds)) for _ in range(3)])
+        if rng.random() < 0.3:
+            origin[rng.randrange(3)] = rng.choice([0.0, -0.0])
+        scale = 1.0
+        if rng.random() < 0.5:
+            scale = 2.0 ** rng.randint(-3, 3)
+            direction = [-x * scale for x in origin]
+        else:
+            direction = as_float32([stress_value(rng, rng.choice(kinds)) for _ in range(3)])
+        return origin, direction, rng.choice([1e30, math.inf, 1 / scale])
+    choice = rng.random()
+    if choice < 0.35:
+        u, v = rng.choice([0, 1]), rng.choice([0, 1])
+    elif choice < 0.6:
+        u, v = rng.choice([0, 0.25, 0.5, 0.75, 1]), rng.choice([0, 0.25, 0.5, 0.75, 1])
+    else:
+        u, v = rng.uniform(-0.1, 1.1), rng.uniform(-0.1, 1.1)
+    target = patch_point(corners, u, v)
+    offsets = [stress_value(rng, rng.choice(["integer", "power", "sparse"])) for _ in range(3)]
+    origin = as_float32([target[i] + offsets[i] * rng.choice([1, 2, 4]) for i in range(3)])
+    if rng.random() < 0.2:
+        origin[rng.randrange(3)] = stress_value(rng)
+    scale = 2.0 ** rng.randint(-3, 3)
+    direction = [x * scale for x in as_float32([target[i] - origin[i] for i in range(3)])]
+    return origin, direction, rng.choice([1e30, 1e30, 1 / scale, 2 / scale, math.inf])
+
+
+def tie_ray(rng, corners):
+    """A ray through a patch with P00 at zero for which s00x = q00y*dz - q00z*dy
+    takes a tiny q00z*dy from a product that ends exactly in a tie. The
+    significand of q00z*dy ends at bit 11, which falls below the aligned
+    window, and the product's bits below the window's round bit equal its
+    upper bits, so only that last bit decides the rounding."""
+    p10, p01, p11 = corners[1], corners[2], corners[3]
+    for _ in range(50):
+        while True:
+            a_bits = (1 << 23) | rng.getrandbits(23) | 1
+            p_bits = (1 << 23) | (rng.getrandbits(11) << 12) | (1 << 11)
+            b_bits = ((p_bits >> 12) + 3 * (1 << 22)) * pow(a_bits, -1, 1 << 24) % (1 << 24)
+            if b_bits >= 1 << 23 and a_bits * b_bits < 1 << 47:
+                break
+        a_sign = rng.choice([-1, 1])
+        b_sign = rng.choice([-1, 1])
+        a_exponent = rng.randint(-1, 1)
+        b_exponent = rng.randint(-1, 1)
+        q00y = a_sign * a_bits * 2.0 ** (a_exponent - 23)
+        dz = b_sign * b_bits * 2.0 ** (b_exponent - 23)
+        dy = rng.choice([-1, 1]) * 2.0 ** rng.randint(-2, 2)
+        product = a_sign * b_sign * p_bits * 2.0 ** (a_exponent + b_exponent - 58)
+        oy = -q00y
+        oz = -product / dy
+
+        # a point P(u, v) = u p10 + v (p01 + u (p11 - p10 - p01)) on the line in y and z
+        u = rng.uniform(0.1, 0.9)
+        base = [u * p10[i] for i in range(3)]
+        step = [p01[i] + u * (p11[i] - p10[i] - p01[i]) for i in range(3)]
+        det = step[1] * dz - step[2] * dy
+        if det == 0:
+            continue
+        dy_rest = oy - base[1]
+        dz_rest = oz - base[2]
+        v = (dy_rest * dz - dz_rest * dy) / det
+        t = (step[2] * dy_rest - step[1] * dz_rest) / det
+        if 0.05 < v < 0.95 and t > 0.01:
+            dx = rng.choice([-1.0, -0.5, 0.5, 1.0])
+            ox = as_float32([base[0] + v * step[0] - t * dx])[0]
+            return [ox, oy, oz], [dx, dy, dz]
+    return None
+
+
+def axis_scales(rng):
+    """Powers of two for x, y and z. Every component of n = cross(d, pb) and
+    every coefficient must stay inside the exponent range, so the sum of any
+    two exponents, and of all three, stays within about 62."""
+    kind = rng.random()
+    if kind < 0.25:
+        return [0, 0, 0]
+    if kind < 0.45:
+        return [rng.randint(-60, 60)] * 3
+    if kind < 0.65:
+        # one axis near the bottom of the range, its values close to flushing
+        exponents = [31, 31, 31]
+        exponents[rng.randrange(3)] = rng.randint(-125, -121)
+        return exponents
+    while True:
+        exponents = [rng.randint(-62, 62) for _ in range(3)]
+        if (all(abs(exponents[i] + exponents[(i + 1) % 3]) <= 62 for i in range(3))
+                and abs(sum(exponents)) <= 62):
+            return exponents
+
+
+def scaled_words(values, exponents):
+    words = []
+    for index, x in enumerate(values):
+        if math.isinf(x):
+            words.append(fp32.from_float(x))
+        else:
+            words.append(fp32.from_float(x * 2.0 ** exponents[index % 3]))
+    return words
+
+
+def stress_set(rng):
+    """Patch image C and jobs on it, preferring rays that hit."""
+    patches = []
+    jobs = []
+    shapes = []
+    for slot in range(SLOTS):
+        corner_at_zero = slot in CORNER_SLOTS
+        corners = stress_patch(rng, corner_at_zero)
+        exponents = axis_scales(rng)
+        patch = scaled_words([x for c in corners for x in c], exponents)
+        patches.append(patch)
+        shapes.append((corners, exponents))
+        for _ in range(STRESS_RAYS):
+            for attempt in range(30 if corner_at_zero else 4):
+                origin, direction, tmax = stress_ray(rng, corners, corner_at_zero)
+                ray = scaled_words(list(origin) + list(direction), exponents) + [word(tmax)]
+                if bpi.intersect(ray, patch)[0]:
+                    break
+            jobs.append((slot, ray, ""))
+
+    # ties decided by the sticky bit, after the rest so those jobs stay as they were
+    for slot in CORNER_SLOTS:
+        corners, exponents = shapes[slot]
+        for _ in range(TIE_RAYS):
+            for attempt in range(10):
+                found = tie_ray(rng, corners)
+                if found is None:
+                    continue
+                ray = scaled_words(found[0] + found[1], exponents) + [word(1e30)]
+                if bpi.intersect(ray, patches[slot])[0]:
+                    break
+            if found is not None:
+                jobs.append((slot, ray, ""))
+    return patches, jobs
+
+
 def hex_line(fields):
     """Fields as (value, bits), most significant first."""
     digits = ""
@@ -382,10 +605,14 @@ def main():
         "realistic": (patches_a, realistic_jobs(rng, patches_a, 1000)),
         "refill": (patches_b, refill_jobs(rng, patches_b, 200)),
     }
+    # its own generator, so the sets above stay as they were
+    patches_c, stress_jobs = stress_set(random.Random(args.seed + 1000))
+    sets["stress"] = (patches_c, stress_jobs)
 
     os.makedirs(args.out, exist_ok=True)
     write(os.path.join(args.out, "patches_a.hex"), header, map(patch_line, patches_a))
     write(os.path.join(args.out, "patches_b.hex"), header, map(patch_line, patches_b))
+    write(os.path.join(args.out, "patches_c.hex"), header, map(patch_line, patches_c))
     notes = []
     for name, (patches, jobs) in sets.items():
         lines = []

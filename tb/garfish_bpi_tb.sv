@@ -14,13 +14,16 @@ module garfish_bpi_tb;
   localparam int RANDOM    = 1;
   localparam int REALISTIC = 2;
   localparam int REFILL    = 3;
-  localparam int MAX_JOBS  = 4096;
+  localparam int STRESS    = 4;
+  localparam int SETS      = 5;
+  localparam int MAX_JOBS  = 8192;
 
   // Patch contents of a slot
   localparam int UNKNOWN = 0;
   localparam int PATCH_A = 1;
   localparam int PATCH_B = 2;
   localparam int GARBAGE = 3;
+  localparam int PATCH_C = 4;
 
   // Driver modes
   localparam int OFF      = 0;
@@ -31,9 +34,10 @@ module garfish_bpi_tb;
   localparam int PLAN_SIZE = 16384;
   localparam int LOG_SIZE  = 16384;
 
-  // Tile interval and latency from the specification
+  // Tile interval, latency and inner tiles of a half from the specification
   localparam real TILE_INTERVAL = 160.0;
   localparam int  LATENCY_LIMIT = 176;
+  localparam int  INNER_TILES   = 4;
 
   // Design ports
   logic         core_clk;
@@ -119,9 +123,11 @@ module garfish_bpi_tb;
   logic [343:0] random_jobs    [MAX_JOBS];
   logic [343:0] realistic_jobs [MAX_JOBS];
   logic [343:0] refill_jobs    [MAX_JOBS];
+  logic [343:0] stress_jobs    [MAX_JOBS];
   logic [383:0] patches_a      [256];
   logic [383:0] patches_b      [256];
-  int           job_total      [4];
+  logic [383:0] patches_c      [256];
+  int           job_total      [SETS];
 
   // Clock bookkeeping
   realtime core_edge_time;
@@ -143,6 +149,8 @@ module garfish_bpi_tb;
   bit     apb_checks_on;
   bit     core_enable_expected;
   realtime core_reset_fall_time;
+  longint last_busy_cycle;
+  bit     fill_ready_was_low;
 
   // Results
   int     error_count;
@@ -186,6 +194,7 @@ module garfish_bpi_tb;
   // Scoreboard
   bit          tag_outstanding  [256];
   longint      tag_accept_cycle [256];
+  longint      tag_return_cycle [256];
   int          tag_accept_index [256];
   int          tag_job          [256];
   int          tag_slot         [256];
@@ -272,7 +281,8 @@ module garfish_bpi_tb;
       DIRECTED:  return directed_jobs[index];
       RANDOM:    return random_jobs[index];
       REALISTIC: return realistic_jobs[index];
-      default:   return refill_jobs[index];
+      REFILL:    return refill_jobs[index];
+      default:   return stress_jobs[index];
     endcase
   endfunction
 
@@ -281,13 +291,18 @@ module garfish_bpi_tb;
       DIRECTED:  return "directed";
       RANDOM:    return "random";
       REALISTIC: return "realistic";
-      default:   return "refill";
+      REFILL:    return "refill";
+      default:   return "stress";
     endcase
   endfunction
 
-  // The refill vectors expect the slots to hold the second patch set
+  // The refill vectors expect the second patch set, the stress vectors the third
   function automatic int patch_set_of(int set);
-    return (set == REFILL) ? PATCH_B : PATCH_A;
+    case (set)
+      REFILL:  return PATCH_B;
+      STRESS:  return PATCH_C;
+      default: return PATCH_A;
+    endcase
   endfunction
 
   function automatic int job_slot_of(int job);
@@ -325,18 +340,22 @@ module garfish_bpi_tb;
       random_jobs[i]    = {344{1'b1}};
       realistic_jobs[i] = {344{1'b1}};
       refill_jobs[i]    = {344{1'b1}};
+      stress_jobs[i]    = {344{1'b1}};
     end
     for (int i = 0; i < 256; i++) begin
       patches_a[i] = {384{1'b1}};
       patches_b[i] = {384{1'b1}};
+      patches_c[i] = {384{1'b1}};
     end
     $readmemh("tests/cases/patches_a.hex", patches_a);
     $readmemh("tests/cases/patches_b.hex", patches_b);
+    $readmemh("tests/cases/patches_c.hex", patches_c);
     $readmemh("tests/cases/jobs_directed.hex", directed_jobs);
     $readmemh("tests/cases/jobs_random.hex", random_jobs);
     $readmemh("tests/cases/jobs_realistic.hex", realistic_jobs);
     $readmemh("tests/cases/jobs_refill.hex", refill_jobs);
-    for (int set = 0; set < 4; set++) begin
+    $readmemh("tests/cases/jobs_stress.hex", stress_jobs);
+    for (int set = 0; set < SETS; set++) begin
       job_total[set] = count_jobs(set);
       if (job_total[set] == 0)
         fail($sformatf("no vectors read from tests/cases/jobs_%s.hex", set_name(set)));
@@ -345,8 +364,11 @@ module garfish_bpi_tb;
       fail("tests/cases/patches_a.hex holds fewer than 256 patches");
     if (patches_b[255] === {384{1'b1}} || $isunknown(patches_b[255]))
       fail("tests/cases/patches_b.hex holds fewer than 256 patches");
-    $display("vectors: directed %0d, random %0d, realistic %0d, refill %0d",
-             job_total[DIRECTED], job_total[RANDOM], job_total[REALISTIC], job_total[REFILL]);
+    if (patches_c[255] === {384{1'b1}} || $isunknown(patches_c[255]))
+      fail("tests/cases/patches_c.hex holds fewer than 256 patches");
+    $display("vectors: directed %0d, random %0d, realistic %0d, refill %0d, stress %0d",
+             job_total[DIRECTED], job_total[RANDOM], job_total[REALISTIC], job_total[REFILL],
+             job_total[STRESS]);
   endtask
 
   //--------------------------------------------------------------------------
@@ -459,6 +481,7 @@ module garfish_bpi_tb;
       result_log_index[result_total] = tag_accept_index[tag];
     end
     result_total++;
+    tag_return_cycle[tag] = core_cycle;
     tag_outstanding[tag] = 1'b0;
     slot_outstanding[tag_slot[tag]]--;
     outstanding_count--;
@@ -509,6 +532,19 @@ module garfish_bpi_tb;
       take_beat();
     if (job_valid && job_ready)
       take_job();
+
+    // fill_ready falls only in the cycle after a beat that made a dispatch
+    // read wait, and a read needs a job in the block
+    if (outstanding_count != 0)
+      last_busy_cycle = core_cycle;
+    if (core_low_count == 0 && core_high_count > 5 && fill_ready === 1'b0) begin
+      if (fill_ready_was_low)
+        fail("fill_ready low for two cycles in a row");
+      else if (core_cycle - last_busy_cycle > 3)
+        fail("fill_ready low with no job in the block");
+    end
+    fill_ready_was_low = core_low_count == 0 && core_high_count > 5 && fill_ready === 1'b0;
+
     result_value = {res_tag, res_hit, res_t, res_u, res_v};
     if (core_low_count == 0 && result_held && (res_valid !== 1'b1 || result_value !== result_held_value))
       fail($sformatf("offered result changed before it was taken (tag %0d)", result_held_value[104:97]));
@@ -611,7 +647,7 @@ module garfish_bpi_tb;
       beat_head++;
       slot = entry & 32'hFF;
       beat = (entry >> 8) & 3;
-      source = (entry >> 12) & 3;
+      source = (entry >> 12) & 7;
       fill_valid = 1'b1;
       fill_slot = 8'(slot);
       fill_beat = 2'(beat);
@@ -619,6 +655,7 @@ module garfish_bpi_tb;
       case (source)
         PATCH_A: fill_data = patches_a[slot][128 * (beat % 3) +: 128];
         PATCH_B: fill_data = patches_b[slot][128 * (beat % 3) +: 128];
+        PATCH_C: fill_data = patches_c[slot][128 * (beat % 3) +: 128];
         default: fill_data = {random_word(), random_word(), random_word(), random_word()};
       endcase
     end
@@ -1949,13 +1986,97 @@ module garfish_bpi_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // test=fairness: one result taken every 40 cycles
+  // test=fairness: one result taken every 40 cycles, then holder hand-overs
+
+  // Position in a half, counted from the centre or from the edge, that is none of three others
+  function automatic int free_position(int skip_a, int skip_b, int skip_c, bit from_edge, int n);
+    int position;
+    for (int k = 0; k < num_tiles / 2; k++) begin
+      position = from_edge ? num_tiles / 2 - 1 - k : k;
+      if (position == skip_a || position == skip_b || position == skip_c)
+        continue;
+      if (n == 0)
+        return position;
+      n--;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] both_halves(int position);
+    return (32'h1 << position) | (32'h1 << (position + num_tiles / 2));
+  endfunction
+
+  // An idle block gives jobs to the lowest-numbered enabled tiles
+  task automatic load_tiles(input logic [31:0] tiles, input int jobs, inout int index, input int count);
+    set_mask(populated_mask & ~tiles);
+    wait_cycles(10);
+    plan_jobs_within(RANDOM, index, jobs, count);
+    index += jobs;
+    wait_jobs_sent(1000);
+  endtask
+
+  // With res_ready low, six results fill the output buffer and the centre and
+  // re-timing slots of both halves. In each half the result at the holder
+  // position then waits until it becomes the holder, and the results at the
+  // next position and, where there is room, at the outermost one wait behind
+  // it. Once res_ready rises the holder is served and hands over to the next
+  // position, which keeps the outermost tile out until it is served.
+  task automatic holder_handover(input int holder_position, input int next_position, inout int index,
+                                 input int count, output bit passed);
+    int half;
+    int outer;
+    int waited;
+    int next_tag [2];
+    int outer_tag [2];
+    logic [31:0] fillers;
+    half = num_tiles / 2;
+    outer = (holder_position < next_position && next_position < half - 1) ? half - 1 : -1;
+    // The last filler of the west half must be an outer tile, for the re-timing slot
+    if (free_position(holder_position, next_position, outer, 1'b1, 0) < INNER_TILES)
+      outer = -1;
+    fillers = (32'h1 << free_position(holder_position, next_position, outer, 1'b0, 0))
+            | (32'h1 << free_position(holder_position, next_position, outer, 1'b0, 1))
+            | (32'h1 << free_position(holder_position, next_position, outer, 1'b1, 1))
+            | (32'h1 << free_position(holder_position, next_position, outer, 1'b1, 0))
+            | (32'h1 << (half + free_position(holder_position, next_position, outer, 1'b0, 0)))
+            | (32'h1 << (half + free_position(holder_position, next_position, outer, 1'b1, 0)));
+    ready_mode = OFF;
+    job_mode = ALWAYS;
+    load_tiles(fillers, 6, index, count);
+    load_tiles(both_halves(holder_position), 2, index, count);
+    for (int h = 0; h < 2; h++) begin
+      next_tag[h] = job_tag_of((RANDOM << 16) | ((index + h) % count));
+      outer_tag[h] = job_tag_of((RANDOM << 16) | ((index + 2 + h) % count));
+    end
+    load_tiles(both_halves(next_position), 2, index, count);
+    if (outer >= 0)
+      load_tiles(both_halves(outer), 2, index, count);
+    wait_cycles(LATENCY_LIMIT + 4 * num_tiles);
+    ready_mode = ALWAYS;
+    waited = 0;
+    while (outstanding_count != 0 && waited < 400) begin
+      @(core_driven);
+      waited++;
+    end
+    passed = outstanding_count == 0;
+    if (!passed)
+      fail($sformatf("hand-over from position %0d to %0d: %0d results not returned %0d cycles after res_ready rose",
+                     holder_position, next_position, outstanding_count, waited));
+    for (int h = 0; h < 2 && passed && outer >= 0; h++)
+      if (tag_return_cycle[outer_tag[h]] <= tag_return_cycle[next_tag[h]]) begin
+        fail($sformatf("hand-over from position %0d to %0d in half %0d: the result at position %0d came first",
+                       holder_position, next_position, h, outer));
+        passed = 1'b0;
+      end
+  endtask
 
   task automatic test_fairness();
     int count;
     int bound;
     int oldest;
     int oldest_tag;
+    int index;
+    bit passed;
     longint stretch_end;
 
     start_up(1'b1);
@@ -1995,6 +2116,31 @@ module garfish_bpi_tb;
     drop_jobs();
     ready_mode = ALWAYS;
     wait_all(4000);
+
+    // Every hand-over between two positions of a half, in both halves at once
+    index = 0;
+    passed = 1'b1;
+    for (int holder = 0; holder < num_tiles / 2 && passed; holder++)
+      for (int next = 0; next < num_tiles / 2 && passed; next++)
+        if (next != holder)
+          holder_handover(holder, next, index, count, passed);
+    set_mask(32'h0);
+    check_counters_quiet();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // test=stress: arithmetic corner cases streamed through every tile
+
+  task automatic test_stress();
+    int count;
+    start_up(1'b1);
+    count = job_total[STRESS];
+    fill_and_wait(STRESS, 0, count);
+    job_mode = ALWAYS;
+    ready_mode = ALWAYS;
+    plan_jobs(STRESS, 0, count);
+    wait_all(20 * count + 2000);
+    $display("%0d stress jobs, about %0d a tile", count, count / num_tiles);
     check_counters_quiet();
   endtask
 
@@ -2037,6 +2183,8 @@ module garfish_bpi_tb;
     apb_checks_on = 1'b0;
     core_enable_expected = 1'b0;
     core_reset_fall_time = 0;
+    last_busy_cycle = 0;
+    fill_ready_was_low = 1'b0;
     error_count = 0;
     run_finished = 1'b0;
     num_tiles = 16;
@@ -2118,7 +2266,8 @@ module garfish_bpi_tb;
       "reset_both":   watchdog_cycles = 25000;
       "workload":     watchdog_cycles = 10000;
       "latency":      watchdog_cycles = 12000;
-      "fairness":     watchdog_cycles = 12000;
+      "fairness":     watchdog_cycles = 40000;
+      "stress":       watchdog_cycles = 12 * job_total[STRESS] + 10000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2146,6 +2295,7 @@ module garfish_bpi_tb;
       "reset_both":   test_reset_both();
       "workload":     test_workload();
       "latency":      test_latency();
+      "stress":       test_stress();
       default:        test_fairness();
     endcase
     finish_run();
