@@ -1,0 +1,43 @@
+# Tool commands and options
+
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
+EQUIV = eqcheck
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 3600
+
+SYNTH_EFFORT ?= medium
+SYNTH_SLVT_PRICE ?= 0.04
+SYNTH_WIRE_PRICE ?= 0.5
+SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
+
+# $(call synthesize,TOP,RTL,SDC,NETLIST,FOLDER,CLOCK_GATING)
+define synthesize
+	mkdir -p $(5)
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_NETLIST=$(4) SYNTH_REPORTS=$(5) SYNTH_STAGES=$(5)/stages \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_CLOCK_GATING=$(6) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) SYNTH_WIRE_PRICE=$(SYNTH_WIRE_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) --run-record $(5)/run.json tools/synth.tcl > $(5)/synth.log 2>&1 \
+	  || { tail -30 $(5)/synth.log; exit 1; }
+endef
+
+# $(call place_and_route,SCRIPT,LOG,VARIABLES)
+define place_and_route
+	mkdir -p $(dir $(2))
+	$(3) $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# $(call equivalence,TOP,RTL,NETLIST,STAGES,FOLDER,HELD,REMOVED,CLOCKS)
+define equivalence
+	python3 tools/equiv.py --top $(1) --rtl "$(2)" --netlist $(3) --stages $(4) --folder $(5) \
+	  --libs "$(LIB_FILES)" --hold "$(6)" --remove "$(7)" --clocks "$(8)" \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
+endef
