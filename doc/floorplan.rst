@@ -27,7 +27,7 @@ not, the height grows until it is.
 Quantity                       Value (um)   Derivation
 =============================  ===========  ======================================
 tile height h                  115.02       the tile's floorplan (426 rows)
-tile width t                   47.952       the tile's cells at 58% utilization
+tile width t                   47.952       the tile's floorplan
 south margin                   2.16         next point where rows (0.27) and M4
                                             tracks (0.048) meet, so tile pins land
                                             on the top's tracks

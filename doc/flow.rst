@@ -28,35 +28,39 @@ edge, set and reset) and latches are not used, nor are the scan flops
 themselves. The clock gates that the RTL places are kept as they are.
 Logic is optimised across module borders, but each cell keeps its module's
 path in its name (``u_fma0._08208_``), which is how the floorplan finds a
-unit's cells. SLVT cells count as slightly larger than their LVT twins, so
-they stay on late paths. Their share is reported after placement and must
-not exceed 28% of the cells.
+unit's cells.
+
+SLVT cells count as slightly larger than their LVT twins, so they stay on
+late paths. Their share is checked after placement and must not exceed 28%
+of the cells. Synthesis also puts a price on wire where many cells read
+one word. That costs about 3.5% of cell area, and it is what lets the read
+network route on M2 to M5 at the tile's density.
 
 Floorplan
 ---------
 
 The tile is drawn for the east half of the die, with every pin on its west
 edge, which faces the centre, on M4. The clock pin is fixed at mid-height,
-and the other pins are placed next to their cells after a first placement.
-The west half mirrors the tile. The height is fixed at 115.02 um (426 rows) and
-the width follows from the cell area at 58% utilization, with 1.08 um
-between die and core on each side. The numbers of run
-``2026-12-22_tile_first`` are:
+and the other pins are spread along the edge next to their cells after a
+first placement. The west half mirrors the tile. The height is fixed at
+115.02 um (426 rows), and the width follows from the cell area at 60%
+utilization, with 1.08 um between die and core on each side. The numbers
+of run ``2026-12-22_tile_wire_price`` are:
 
 =======================================  ======================
 Item                                     Value
 =======================================  ======================
-Synthesized cell area                    2789.7 um2
+Synthesized cell area                    2888.4 um2
 Growth from scan flops (2662 flops)      194.1 um2
-Core area at 58%                         5145 um2
+Core area at 60%                         5138 um2
 Core height                              112.86 um
-Core width                               45.59 um
+Core width                               45.52 um
 Die, width rounded up to 0.432 um        47.952 x 115.020 um
 =======================================  ======================
 
-A die of 42 x 115 um would give a core of 39.84 x 112.86 um, and the same
-cells would fill 66% of it before repair. Repair adds about 8%, so we keep
-the width that 58% gives.
+At the planned 58% the same netlist would need a die 49.68 um wide, and a
+die of 42 x 115 um (a core of 39.84 x 112.86 um) would be 69% full before
+repair. Placement and repair add about 7% to the cell area.
 
 FMA pipe 0 is fenced in a band across the bottom of the core and FMA pipe 1
 in a band across the top. The register file is fenced in a column at the
@@ -64,18 +68,24 @@ centre of the band between them and touches both pipes' fences. The
 operand registers, read ports, divide unit, sequencer and result unit take
 the rest of the middle band, so the read network lies between the
 registers that it reads and the pipes that it feeds. The pipes are packed
-at 66%, which leaves the middle band at about 51%, because the read network
-needs more wire than the pipes. Each unit's cells are found by their module
-path (``u_fma0.*``, ``u_regfile.*``, ``u_fma1.*``). In run RUN the
-fences are:
+at 66%, which leaves the middle band at 54%, because the read network needs
+more wire than the pipes. Each unit's cells are found by their module path
+(``u_fma0.*``, ``u_regfile.*``, ``u_fma1.*``).
 
-FENCES
+=============  ======  ====================  ===================
+Fence          Cells   Size (um)             Lower left (um)
+=============  ======  ====================  ===================
+FMA pipe 0     6404    45.79 x 28.89         1.08, 1.08
+Register file  1151    8.42 x 61.83          19.76, 29.97
+FMA pipe 1     4763    45.79 x 22.14         1.08, 91.80
+=============  ======  ====================  ===================
 
-The run records in ``runs/`` show why: with the fences stacked in a column
-along the east side, global routing fell 3,000 tracks short at the register
-file's west edge, and with all bands at the mean density a trial detailed
-route of the middle band did not close. With the pipes packed at 66% it
-closed with no violation.
+The run records in ``runs/`` show how this arrangement was reached. With
+the fences stacked in a column along the east side, global routing fell
+3,000 tracks short at the register file's west edge. With bands at the
+mean density, a trial detailed route of the middle band did not close, and
+it closed only now and then with the pipes packed tighter. With the wire
+price it closed with no violation.
 
 The supply grid has M1 and M2 rails on every row and M5 straps at a pitch
 of 5.4 um. The M5 straps are the tile's supply pins, which the top joins on
@@ -99,29 +109,36 @@ Placement and repair
 --------------------
 
 After the chains are stitched the ports get buffers, the design is placed
-again for timing and routability, and repair fixes slew and load and then
-setup. The
-reports also give the slack before setup repair, which is the netlist's own
-figure and the one to quote to a unit's author. The placement is legalized
-before the reports, so the DEF is legal.
+again for timing and routability, and repair fixes slew and load. Setup
+repair runs only if placement leaves a miss, because it also trades the
+slack of met paths for area, and that slack is kept for the clock tree and
+routing. The reports give
+the slack before setup repair too, which is the netlist's own figure and
+the one to quote to a unit's author. The placement is legalized before the
+reports, so the DEF is legal.
 
 Port budgets
 ------------
 
-Every port meets a register in the channel beside the tile, so each budget
-counts that register's own delay and a buffered wire the height of the
-tile. The budgets count from the registers' mean clock arrival.
+The spine reaches a tile over up to four tiles and channels from its
+register, and the collector's slot logic lies between the tile and its
+register, so the outside keeps most of the period. The budgets count from
+the registers' mean clock arrival. The scan ports meet the neighbouring
+tile's chain ends and need little.
 
-=======  ========================================  ========  ========
-Ports    Outside part                              Max (ps)  Min (ps)
-=======  ========================================  ========  ========
-inputs   clock to output 90 ps, wire 60 ps         150       20
-outputs  setup 40 ps, select 50 ps, wire 60 ps     150       0
-=======  ========================================  ========  ========
+====================================  ========  ========
+Ports                                 Max (ps)  Min (ps)
+====================================  ========  ========
+spine inputs                          400       20
+collector outputs                     750       0
+``scan_en``, ``test_mode``, scan_in   150       20
+scan_out                              150       0
+====================================  ========  ========
 
-The minimum input delay is the fastest clock to output of that register.
-Shift mode keeps the same budgets at a 10 ns clock and holds ``scan_en``
-and ``test_mode`` at 1.
+The minimum input delay is the fastest clock to output of the launching
+register. Shift mode keeps the same budgets at a 10 ns clock and holds
+``scan_en`` and ``test_mode`` at 1. Functional mode leaves both free, so
+that the flow also times and repairs the scan paths.
 
 Checks
 ------

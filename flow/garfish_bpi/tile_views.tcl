@@ -1,0 +1,35 @@
+# Abstract and timing view of the tile, one corner a session
+
+read_lef $env(TECH_LEF)
+foreach lef $env(SC_LEF) {
+  read_lef $lef
+}
+foreach lib $env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_def $env(TILE_DEF)
+
+# Once the tile has its clock tree, the model carries the tree's insertion
+# delay, and the tile's port budgets count from its registers' mean arrival.
+set clock_tree $env(VIEW_CLOCK_TREE)
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $env(VIEW_SDC)
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
+
+source $env(PLATFORM_DIR)/setRC.tcl
+if {$env(VIEW_PARASITICS) eq "extracted"} {
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+set corner $env(VIEW_CORNER)
+write_timing_model -library_name bpi_tile_$corner $env(VIEWS_DIR)/bpi_tile_$corner.lib
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $env(VIEWS_DIR)/bpi_tile.lef
+}

@@ -1,0 +1,24 @@
+# Continuous integration: the model, the bench on the RTL, both levels through
+# placement, the tile's equivalence, sign-off's early checks and the
+# floorplan targets, and the own reset and scan checks
+
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 6
+
+.PHONY: ci ci-bench ci-early early-tile early-top check-floorplan
+
+ci: model ci-bench equiv-tile ci-early check-floorplan xreset scan-tile
+
+ci-bench:
+	$(SIGNOFF) run signoff/garfish_bpi.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
+
+ci-early: early-tile early-top
+
+early-tile: place-tile
+	$(SIGNOFF) run signoff/bpi_tile.toml --early $(TILE_BUILD)/3_place.def
+
+early-top: place-top tile-views
+	$(SIGNOFF) run signoff/garfish_bpi.toml --early $(TOP_BUILD)/3_place.def
+
+check-floorplan: place-tile place-top
+	python3 scripts/check_floorplan.py --build $(BUILD)

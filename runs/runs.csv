@@ -1,0 +1,8 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,area_um2,utilization_pct,cells,note
+2026-12-22_tile_column,bpi_tile,place,91.2,0,33.5,3028,,3216,62,21843,fences in an east column; trial global route only; -120.2 ps before setup repair
+2026-12-22_tile_bands,bpi_tile,place,99.8,0,32.1,0,9744,3252,63,23258,fences in bands at the mean density; trial detailed route did not close
+2026-12-22_tile_pipes,bpi_tile,place,100.9,0,27.9,0,0,3270,63,23685,pipes at 66% and middle band at 51%; other densities did not close
+2026-12-22_tile_wire_price,bpi_tile,place,105.5,0,28.7,0,0,3300,64,23221,wire price in synthesis; 60% utilization keeps the die at 47.952 x 115.02 um
+top-place-1,garfish_bpi,place,15.97,0,8.58,,,,,34209,scan outputs at the centre of the south edge; worst path scan_out[2] from g_tile[7].u_tile
+top-place-2,garfish_bpi,place,51.95,0,8.74,,,6471,,35452,scan outputs at the row ends; worst path job_valid to u_job_queue.job_ready
+top-place-3,garfish_bpi,place,82.08,0,8.36,,,5396,,34485,committed top and tile RTL; worst path the 32-bit jobs_accepted counter in u_counters
