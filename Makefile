@@ -80,7 +80,7 @@ synth-tile: $(TILE_BUILD)/synth.v
 
 $(eval $(call stamp,tile_synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,tile_netlist,$(TILE_BUILD)/synth.v))
-$(eval $(call stamp,tile_floorplan,$(TILE_BUILD)/2_floorplan.odb))
+$(eval $(call stamp,tile_floorplan,$(TILE_BUILD)/2_floorplan.def))
 $(eval $(call stamp,tile_flow,$(TILE_SDC) $(TILE_FLOW)))
 
 $(TILE_BUILD)/synth.v: $(STAMPS)/tile_synth.sha

@@ -43,24 +43,25 @@ The tile is drawn for the east half of the die, with every pin on its west
 edge, which faces the centre, on M4. The clock pin is fixed at mid-height,
 and the other pins are spread along the edge next to their cells after a
 first placement. The west half mirrors the tile. The height is fixed at
-115.02 um (426 rows), and the width follows from the cell area at 60%
+115.02 um (426 rows), and the width follows from the cell area at 58%
 utilization, with 1.08 um between die and core on each side. The numbers
-of run ``2026-12-22_tile_wire_price`` are:
+of run ``2026-12-23_tile_final`` are:
 
 =======================================  ======================
 Item                                     Value
 =======================================  ======================
 Synthesized cell area                    2888.4 um2
 Growth from scan flops (2662 flops)      194.1 um2
-Core area at 60%                         5138 um2
+Core area at 58%                         5315 um2
 Core height                              112.86 um
-Core width                               45.52 um
-Die, width rounded up to 0.432 um        47.952 x 115.020 um
+Core width                               47.09 um
+Die, width rounded up to 0.432 um        49.680 x 115.020 um
 =======================================  ======================
 
-At the planned 58% the same netlist would need a die 49.68 um wide, and a
-die of 42 x 115 um (a core of 39.84 x 112.86 um) would be 69% full before
-repair. Placement and repair add about 7% to the cell area.
+At 60% the same netlist fits a die of 47.952 x 115.02 um, which also
+routed in a trial. A die of 42 x 115 um (a core of 39.84 x 112.86 um) would
+be 69% full before repair. Placement and repair add about 7% to the cell
+area.
 
 FMA pipe 0 is fenced in a band across the bottom of the core and FMA pipe 1
 in a band across the top. The register file is fenced in a column at the
@@ -68,16 +69,16 @@ centre of the band between them and touches both pipes' fences. The
 operand registers, read ports, divide unit, sequencer and result unit take
 the rest of the middle band, so the read network lies between the
 registers that it reads and the pipes that it feeds. The pipes are packed
-at 66%, which leaves the middle band at 54%, because the read network needs
+at 66%, which leaves the middle band at 51%, because the read network needs
 more wire than the pipes. Each unit's cells are found by their module path
 (``u_fma0.*``, ``u_regfile.*``, ``u_fma1.*``).
 
 =============  ======  ====================  ===================
 Fence          Cells   Size (um)             Lower left (um)
 =============  ======  ====================  ===================
-FMA pipe 0     6404    45.79 x 28.89         1.08, 1.08
-Register file  1151    8.42 x 61.83          19.76, 29.97
-FMA pipe 1     4763    45.79 x 22.14         1.08, 91.80
+FMA pipe 0     6404    47.52 x 27.81         1.08, 1.08
+Register file  1151    8.69 x 63.72          20.52, 28.89
+FMA pipe 1     4763    47.52 x 21.33         1.08, 92.61
 =============  ======  ====================  ===================
 
 The run records in ``runs/`` show how this arrangement was reached. With
@@ -149,3 +150,74 @@ supply pin is on no net after the supplies are connected, where a macro is
 not fixed inside the core or overlaps another, and where SLVT cells exceed
 28% of the logic cells. The equivalence run holds ``scan_en`` at 0 and
 leaves the scan outputs out of both designs, and passes only on a proof.
+
+Clock tree
+----------
+
+``make cts-tile`` builds the tree on the placed tile and writes
+``4_cts``. The tree starts at ``core_clk`` and runs through the root gate
+(``u_root_gate``) to the leaf gates of the units and to the flops behind
+them. The gates stay where synthesis put them, and the branches behind
+them are balanced against each other. The tree uses LVT buffers (BUFx4,
+BUFx8 and BUFx12, with a BUFx12 at the root), like the flops that it
+clocks. The platform prices clock wire at 51 ohm/um, but the trunks route
+on M5, which has 19, so the tree is built with the wire values of M5.
+
+The port budgets count from the registers' mean clock arrival, which
+exists only once the tree is built, so the constraints are read again
+after it. Timing is then repaired at the slow (SS) and fast (FF) corners
+in one session. Setup aims at 15 ps of slack, for the wires to come, and
+hold at 10 ps, because flat timing at the top reads hold inside a tile a
+few picoseconds worse than the tile's own run. Detailed placement then
+legalizes the new buffers.
+
+The insertion delay is the mean clock arrival at the tile's flops, from
+the clock pin. The top taps each tile's clock pin earlier by this much.
+The timing views carry it as the clock tree path of ``core_clk``.
+
+=======  ================  =======================
+Corner   Insertion delay   Arrival at the flops
+=======  ================  =======================
+SS       206 ps            166 to 255 ps
+FF       123 ps            98 to 150 ps
+=======  ================  =======================
+
+The arrivals are those of run ``2026-12-23_tile_route`` on extracted
+wires, with the 5% derates, which widen the spread by about 20 ps at SS.
+
+Routing
+-------
+
+``make route-tile`` routes the tile on M2 to M5 and writes ``5_route``.
+Global routing holds back a quarter of each layer's tracks, which leaves
+the detailed router room at the pins. The repair of setup and hold is run
+again on the global routes, at both corners, and the nets that it touched
+are routed again. Detailed routing runs on eight threads and stops after
+40 rounds, since a route that has not closed by then will not.
+
+The tile routes M2 to M5 only. The top's settings are read after the
+tile's and set the highest layer to M7, so the tile's stages give M5
+again.
+
+ASAP7's technology LEF has no antenna rules. The antenna check still runs
+after global and detailed routing, and finds nothing.
+
+Finish and views
+----------------
+
+``make gds-tile`` fills the rows, checks the placement and the wires
+again, writes ``6_final`` (database, DEF and netlist), extracts the wires
+with the platform's rules and times the tile at both corners. The rows
+hold LVT and SLVT cells, so fill comes in both flavours, and a gap takes
+the fill of its own implant. KLayout then streams the DEF with the
+platform's technology file and merges the cells' GDS into ``6_final.gds``.
+The database and the DEF are written before extraction, which drops the
+router's patches.
+
+The top reads the tile through its abstract and timing views::
+
+    make tile-views TILE_VIEW_SOURCE=build/bpi_tile/6_final.def \
+      TILE_VIEW_CLOCK_TREE=1 TILE_VIEW_PARASITICS=extracted
+
+``make signoff-tile`` runs the sign-off command on the tile, from the
+files under ``build/``.

@@ -55,7 +55,7 @@ synth-top: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/synth.v: private LIB_FILES += $(RAM_LIB) $(TILE_LIB)
 $(eval $(call stamp,top_synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TILE_LIB)))
 $(eval $(call stamp,top_netlist,$(TOP_BUILD)/synth.v))
-$(eval $(call stamp,top_floorplan,$(TOP_BUILD)/2_floorplan.odb))
+$(eval $(call stamp,top_floorplan,$(TOP_BUILD)/2_floorplan.def))
 $(eval $(call stamp,top_flow,$(TOP_SDC) $(TOP_FLOW) $(TILE_LEF) $(TILE_LIB)))
 
 $(TOP_BUILD)/synth.v: $(STAMPS)/top_synth.sha

@@ -6,3 +6,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,area_um2,utilization_
 top-place-1,garfish_bpi,place,15.97,0,8.58,,,,,34209,scan outputs at the centre of the south edge; worst path scan_out[2] from g_tile[7].u_tile
 top-place-2,garfish_bpi,place,51.95,0,8.74,,,6471,,35452,scan outputs at the row ends; worst path job_valid to u_job_queue.job_ready
 top-place-3,garfish_bpi,place,82.08,0,8.36,,,5396,,34485,committed top and tile RTL; worst path the 32-bit jobs_accepted counter in u_counters
+2026-12-23_tile_final,bpi_tile,place,116.2,0,28.6,0,0,3301,62,23141,58% utilization; die 49.680 x 115.02 um
