@@ -27,7 +27,7 @@ not, the height grows until it is.
 Quantity                       Value (um)   Derivation
 =============================  ===========  ======================================
 tile height h                  115.02       the tile's floorplan (426 rows)
-tile width t                   47.952       the tile's floorplan
+tile width t                   49.680       the tile's floorplan at 58%
 south margin                   2.16         next point where rows (0.27) and M4
                                             tracks (0.048) meet, so tile pins land
                                             on the top's tracks
@@ -41,32 +41,32 @@ least centre region m          90.302       b + 10 um on each side
 
 The tile alone asks for a height of h + 2.16 + 1.35 = 118.53 um (439 rows),
 and so a width of 948.24 um. Sixteen tiles and their fourteen channels take
-a + 16 t + 14 c = 919.89 um of it, which leaves 28.35 um for the centre
+a + 16 t + 14 c = 947.54 um of it, which leaves 0.70 um for the centre
 region, far less than m. The centre region therefore sets the height: the
-least width is 919.89 + 90.30 = 1010.19 um, so the height is that over 8,
-rounded up to a row, 126.36 um, and the die is 1010.88 x 126.36 um with a
-centre region of 90.99 um. The tiles keep 2.16 um to the south edge and
-9.18 um to the north edge.
+least width is 947.54 + 90.30 = 1037.84 um, so the height is that over 8,
+rounded up to a row, 129.87 um, and the die is 1038.96 x 129.87 um with a
+centre region of 91.42 um. The tiles keep 2.16 um to the south edge and
+12.69 um to the north edge.
 
 The planned tile of 42 x 115 um would have given 948.24 x 118.53 um with a
 centre region of 123.6 um. The tile height sets the outline for any tile up
-to 44.08 um wide. At twelve tiles of 47.952 um the row is 231.98 um
+to 44.08 um wide. At twelve tiles of 49.680 um the row is 238.90 um
 shorter, so the tile height sets the outline again (948.24 x 118.53 um)
-and the centre region grows to 260.3 um.
+and the centre region grows to 239.6 um.
 
-Regions for the tile of 47.952 um (x from the west edge), as placed in the
-run ``top-place-2``:
+Regions for the tile of 49.680 um (x from the west edge), as placed in the
+clean-checkout CI run of this landing:
 
 ==================  ==================  ======================================
 Region              x (um)              Contents
 ==================  ==================  ======================================
 APB strip           0 to 12.04          register block, pclk reset synchronizer
-west tiles          12.04 to 465.97     tiles 7 (outermost) to 0, mirrored
-centre region       465.97 to 556.96    patch buffer (476.28 to 546.58), job
+west tiles          12.04 to 479.79     tiles 7 (outermost) to 0, mirrored
+centre region       479.79 to 571.21    patch buffer (centred), job
                                         queue, dispatcher, spine launch,
                                         collectors' last stages, arbiter,
                                         fill port, counters
-east tiles          556.96 to 1010.88   tiles 8 (innermost) to 15
+east tiles          571.21 to 1038.96   tiles 8 (innermost) to 15
 ==================  ==================  ======================================
 
 Tiles and channels

@@ -113,10 +113,9 @@ After the chains are stitched the ports get buffers, the design is placed
 again for timing and routability, and repair fixes slew and load. Setup
 repair runs only if placement leaves a miss, because it also trades the
 slack of met paths for area, and that slack is kept for the clock tree and
-routing. The reports give
-the slack before setup repair too, which is the netlist's own figure and
-the one to quote to a unit's author. The placement is legalized before the
-reports, so the DEF is legal.
+routing. The reports give the slack before setup repair too, which is the
+netlist's own figure and the one to quote to a unit's author. The
+placement is legalized before the reports, so the DEF is legal.
 
 Port budgets
 ------------
