@@ -225,3 +225,28 @@ the core's synchronizer (2 core cycles) and the APB side's (up to 4 pclk
 cycles with the completing edge). A read that completes within that time
 of the reset's falling edge may still return the count; any later one
 must end with ``apb_pslverr``.
+
+Layout checks not built yet
+---------------------------
+
+These cases are covered by layout runs that do not exist yet. They are
+listed here so that the runs are built with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - Case
+     - Pass criterion
+   * - Top-level IR drop
+     - The top's grid is loaded with its own cells, 1.5 mW for each SRAM,
+       and every tile instance at the power of the tile's own run under
+       the sustained workload, drawn at its M5 straps with all tiles
+       active, fed at bump sites on M9 on a 50 um grid (R-4).
+     - Static drop at most 2.0% in the top, and at most 3% with the tile's
+       own drop added.
+   * - Flat timing at the fast corner
+     - Each tile instance with its own parasitics, the spine registers
+       clocked early by the tile's insertion delay (DR-7).
+     - No hold miss on the spine's paths into the tiles.
