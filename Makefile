@@ -47,6 +47,7 @@ help:
 	@echo "make synth-top | floorplan-top | place-top"
 	@echo "make scan-tile | scan-top | xreset   own scan shift and four-state reset checks"
 	@echo "make test-tile-unit | test-top-unit | test-sequencer   unit testbenches"
+	@echo "make bench-sim        the top-level bench in the four-state simulator"
 	@echo "make ci               what CI runs"
 	@echo "Variables: BUILD (build folder), TILE_RTL (source list)"
 
