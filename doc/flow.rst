@@ -170,26 +170,46 @@ hold at 10 ps, because flat timing at the top reads hold inside a tile a
 few picoseconds worse than the tile's own run. Detailed placement then
 legalizes the new buffers.
 
+Input hold needs more than that. Sign-off times each corner in a session
+of its own and counts the input budgets from that corner's mean arrival,
+but a session with both corners counts them from one register that suits
+both, whose arrival at SS lies up to 25 ps later. Repaired against the
+constraints as they are, inputs into late registers missed hold at SS by
+6 ps in sign-off. The flow therefore repairs input hold against -10 ps,
+30 ps under the constraints' 20 ps. That costs about 900 hold buffers
+(77 um2) and leaves the inputs' setup slack large.
+
 The insertion delay is the mean clock arrival at the tile's flops, from
 the clock pin. The top taps each tile's clock pin earlier by this much.
-The timing views carry it as the clock tree path of ``core_clk``.
+The timing views carry the earliest and latest arrival as the clock tree
+paths of ``core_clk``. The figures of run ``2026-12-23_tile_route_2``, from
+sign-off on extracted wires, are:
 
-=======  ================  =======================
+=======  ================  ==========================
 Corner   Insertion delay   Arrival at the flops
-=======  ================  =======================
-SS       206 ps            166 to 255 ps
-FF       123 ps            98 to 150 ps
-=======  ================  =======================
+=======  ================  ==========================
+SS       205 ps            166 to 262 ps
+TT       152 ps
+FF       122 ps            98 to 151 ps
+=======  ================  ==========================
 
-The arrivals are those of run ``2026-12-23_tile_route`` on extracted
-wires, with the 5% derates, which widen the spread by about 20 ps at SS.
+The skew between registers on one path is 59 ps and the clock slew at the
+flops 49 ps. The spread of arrivals counts the 5% derates, which widen it
+by about 20 ps at SS. The tree has 85 buffers (19 BUFx12, 50 BUFx8 and 16
+BUFx4).
 
 Routing
 -------
 
 ``make route-tile`` routes the tile on M2 to M5 and writes ``5_route``.
 Global routing holds back a quarter of each layer's tracks, which leaves
-the detailed router room at the pins. The repair of setup and hold is run
+the detailed router room at the pins. Against that reserve, the middle
+band asks for about 12,000 tracks more than it gets, although every gcell
+edge still has free tracks. In trials on the tree of run
+``2026-12-23_tile_route_1``, holding back a tenth read 7 ps less slack on
+global routes, and holding back nothing read 49 ps less and started the
+detailed route with 56,000 violations instead of 15,000. The detailed
+route closes in five to seven rounds. The repair of setup and hold is run
 again on the global routes, at both corners, and the nets that it touched
 are routed again. Detailed routing runs on eight threads and stops after
 40 rounds, since a route that has not closed by then will not.
@@ -220,3 +240,34 @@ The top reads the tile through its abstract and timing views::
 
 ``make signoff-tile`` runs the sign-off command on the tile, from the
 files under ``build/``.
+
+Results
+-------
+
+Slack of run ``2026-12-23_tile_route_2`` after each step, in ps. Placement
+is timed with an ideal clock at SS alone, the later steps with the tree at
+both corners, and the final step on extracted wires.
+
+================================  =======  =======  =======  =======
+Step                              SS WNS   SS hold  FF WNS   FF hold
+================================  =======  =======  =======  =======
+Placement                         +116.2   +28.6
+Clock tree and repair             +93.2    +21.9    +230.1   +10.0
+Global route, before repair       +36.1    +15.0    +220.6   +3.0
+Global route, after repair        +43.4    +26.4    +192.6   +10.5
+Detailed route, extracted         +55.9    +26.1    +215.4   +8.5
+Sign-off                          +72.6    +24.9    +221.5   +7.8
+================================  =======  =======  =======  =======
+
+No step leaves a negative slack, so every TNS is 0. The detailed router
+ends with no violation, and so does its check of the filled layout.
+
+====================================  ======================
+Figure                                Value
+====================================  ======================
+Cells, without fill and taps          25,212
+Cell area                             3476 um2 (65.4%)
+Wire                                  249,078 um on M2 to M5
+Power at the bench's workload         3.40 mW
+Supply drop                           0.28%
+====================================  ======================

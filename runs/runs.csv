@@ -7,3 +7,9 @@ top-place-1,garfish_bpi,place,15.97,0,8.58,,,,,34209,scan outputs at the centre 
 top-place-2,garfish_bpi,place,51.95,0,8.74,,,6471,,35452,scan outputs at the row ends; worst path job_valid to u_job_queue.job_ready
 top-place-3,garfish_bpi,place,82.08,0,8.36,,,5396,,34485,committed top and tile RTL; worst path the 32-bit jobs_accepted counter in u_counters
 2026-12-23_tile_final,bpi_tile,place,116.2,0,28.6,0,0,3301,62,23141,58% utilization; die 49.680 x 115.02 um
+2026-12-23_tile_route_1,bpi_tile,cts,108.1,0,10.0,,,3397,63,,SS setup and the worse hold of SS and FF; 809 hold buffers
+2026-12-23_tile_route_1,bpi_tile,route,47.5,0,9.9,12411,0,3429,64,,global routes after repair; overflow against the 25% of tracks held back
+2026-12-23_tile_route_1,bpi_tile,final,57.5,0,9.9,,0,3429,64,24322,extracted; sign-off hold -6.2 ps at SS from scan_in and operand inputs
+2026-12-23_tile_route_2,bpi_tile,cts,93.2,0,10.0,,,3473,65,,input hold repaired 30 ps under the constraints; 1722 hold buffers
+2026-12-23_tile_route_2,bpi_tile,route,43.4,0,10.5,12185,0,3506,65,,global routes after repair; overflow against the 25% of tracks held back
+2026-12-23_tile_route_2,bpi_tile,final,55.9,0,8.5,,0,3506,65,25197,extracted; sign-off passes with setup 72.6 ps and hold 7.8 ps (FF)

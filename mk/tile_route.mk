@@ -1,0 +1,58 @@
+# bpi_tile: clock tree, routing, finish and sign-off
+
+TILE_FAST_LIBS = $(call CORNER_LIBS,FF)
+TILE_SIGNOFF_THREADS ?= 8
+
+.PHONY: cts-tile route-tile gds-tile signoff-tile
+
+# Each step writes its database with the DEF, so the DEF stands for both.
+$(eval $(call stamp,tile_placed,$(TILE_BUILD)/3_place.def))
+$(eval $(call stamp,tile_cts,$(TILE_BUILD)/4_cts.def))
+$(eval $(call stamp,tile_routed,$(TILE_BUILD)/5_route.def))
+$(eval $(call stamp,tile_route_make,mk/tile_route.mk))
+
+cts-tile: $(TILE_BUILD)/4_cts.def
+
+$(TILE_BUILD)/4_cts.def: $(STAMPS)/tile_placed.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/3_place.def
+	$(call place_and_route,flow/bpi_tile/cts.tcl,$(TILE_BUILD)/logs/4_cts.log,\
+	  DB=$(TILE_BUILD)/3_place.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)")
+
+route-tile: $(TILE_BUILD)/5_route.def
+
+$(TILE_BUILD)/5_route.def: $(STAMPS)/tile_cts.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/4_cts.def
+	$(call place_and_route,flow/bpi_tile/route.tcl,$(TILE_BUILD)/logs/5_route.log,\
+	  DB=$(TILE_BUILD)/4_cts.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)")
+
+gds-tile: $(TILE_BUILD)/6_final.gds
+
+$(TILE_BUILD)/6_final.def: $(STAMPS)/tile_routed.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/5_route.def
+	$(call place_and_route,flow/bpi_tile/finish.tcl,$(TILE_BUILD)/logs/6_finish.log,\
+	  DB=$(TILE_BUILD)/5_route.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)")
+
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.def
+
+# The top's settings are read after the tile's and set the top's highest
+# layer, M7, so the tile's own is given again here. Private keeps both
+# values from the stages before.
+TILE_ROUTE_STAGES = $(TILE_BUILD)/4_cts.def $(TILE_BUILD)/5_route.def $(TILE_BUILD)/6_final.def
+$(TILE_ROUTE_STAGES): private MAX_ROUTING_LAYER = M5
+$(TILE_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)
+
+# GDS: the DEF streamed by KLayout with the platform's technology and
+# merged with the cells' own layout. The technology's LEF paths count from
+# the DEF's folder.
+TILE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) --reference-dir $(TILE_BUILD)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=$(TILE) -rd in_def=$< -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+
+# The configuration reads the tile's files from build/, the default BUILD.
+signoff-tile: $(TILE_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_THREADS)
