@@ -70,7 +70,8 @@
       "+test=reset_both",
       "+test=workload",
       "+test=latency",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,10 @@ model's vectors in ``tests/cases``: ``jobs_directed``, ``jobs_random`` and
 ``jobs_realistic`` are computed on the first patch set (``patches_a``),
 ``jobs_refill`` on the second (``patches_b``) and ``jobs_stress`` on the
 third (``patches_c``). The sign-off command runs
-the bench once for each run below, on the RTL and on the netlists.
+the bench once for each run below, on the RTL and on the netlists. The
+tile has no bench of its own. Its sign-off configuration tests it where it
+stands in the top, with the same twelve runs and tile 0 as the named
+instance, and a mutant of the tile is present in all of its instances.
 
 Checks in every run
 -------------------
