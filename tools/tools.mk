@@ -41,3 +41,6 @@ define equivalence
 	  --libs "$(LIB_FILES)" --hold "$(6)" --remove "$(7)" --clocks "$(8)" \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
 endef
+
+# Tool settings sourced by the top's routing stage
+TOP_ROUTE_HOOK = tools/hooks/top_route.tcl
