@@ -217,3 +217,89 @@ clock domain each, no chain ending on a synchronizer's first stage),
 routing layers (M1 to M5 in the tile, M1 to M7 at the top), the register
 file's fence abutting both FMA fences, and an SLVT share of at most 28% of
 the cells at each level.
+
+Clock tree and routing
+----------------------
+
+The clock tree is built after placement with the tiles on ``core_clk`` and
+the six SRAMs taken off it. The tree builder reads each tile's insertion
+delay from the clock tree path of the tile's timing model and taps the
+tile's pin that much earlier than the top's registers, so the tiles hang
+on the same trunk from the north-centre pin as the registers and branch
+off it sooner. We checked this against the model after the tree of run
+``top-route-6``:
+
+=============================  ================  ================
+Quantity                       SS                FF
+=============================  ================  ================
+Tile pin ahead of the top's    143 to 179 ps     77 to 107 ps
+registers (mean)               (153 ps)          (92 ps)
+Tile model's clock tree path   114 to 165 ps     69 to 97 ps
+=============================  ================  ================
+
+Each SRAM gets a clock buffer of its own beside its clock pin, a copy of
+the leaf buffer of the nearest ungated register and fed from that leaf
+buffer's input. The SRAM is then clocked with the flops that drive its
+inputs. Hung on the leaf net itself, an SRAM's pin and wire slowed that
+leaf's edge to 118 ps at the typical corner, against the 60 ps that
+sign-off allows at register clock pins. ``pclk`` gets a tree of 12
+buffers in the APB strip.
+
+Below each tile lie six rows under the tile's own M1 to M5, whose wires can
+leave only sideways or on M6. In the first routing 600 of the router's 678
+violations lay in these strips, so the clock tree step moves their cells
+into the channels behind placement blockages that spare the taps. The
+blockages are removed again before fill, which then runs through these
+rows, because every piece of n-well must reach a tap.
+
+Signals route on M2 to M7 with 25% of the tracks held back in global
+routing. Setup and hold are repaired at SS and FF after the tree and again
+on the global routes. The place-and-route tool's own repair also buffers
+nets over and into the tiles against crosstalk, which no limit asks for.
+That took 12,442 buffers in run ``top-route-2`` and about 65 ps of setup
+at global route against run ``top-route-3``,
+so the tool folder turns it off for routing. Scan enable and test mode are
+timed against the registers' mean clock arrival in the flow and not into
+the ``pclk`` flops, since sign-off holds both pins constant.
+
+==================================  ========================================
+Figure (run ``top-route-6``)        Value
+==================================  ========================================
+Cells                               43,357 (6,108 hold buffers, 492 clock
+                                    buffers), 5,699 um2, 75.5% with macros
+Setup slack, extracted              SS +82.3 ps, FF +300.4 ps, TNS 0
+Hold slack, extracted               SS +9.7 ps, FF +9.6 ps
+Register clock arrival              SS 433 ps, FF 264 ps
+Global route overflow after repair  1,012 tracks over the adjusted
+                                    capacity, none over the full one
+Router violations                   0
+Sign-off timing                     setup +74.9 ps, hold +8.9 ps, clock
+                                    latency 439 ps, skew 51 ps
+==================================  ========================================
+
+Flat timing
+-----------
+
+The top's own timing sees a tile through its model only, so
+``make flat-timing`` times the top with every tile's routed netlist and
+parasitics (``scripts/flat_timing.tcl``), one session for each mode and
+corner. It judges the paths between registers, those that cross a tile's
+edge among them, and fails on negative slack, on a tile that links as a
+leaf cell and on a loaded driver without parasitics. Port paths are only
+reported there, because the registers' mean arrival that the port budgets
+count from takes in the tiles' registers in a flat session. On the layout
+of run ``top-route-6``:
+
+=========  =============  ============  ================  ===============
+Mode       Corner         Setup (ps)    Hold (ps)         Hold at a
+                                                          tile's edge (ps)
+=========  =============  ============  ================  ===============
+func       SS             +55.9         +9.7              +53.6
+func       FF             +500.2        +8.5              +21.2
+shift      SS             +370.1        +9.7              +53.6
+shift      FF             +695.7        +8.5              +21.2
+=========  =============  ============  ================  ===============
+
+The worst setup path lies inside the tiles' divide units, and the worst
+hold at FF is the tile's own. The spine's hold into and out of the tiles,
+which the early taps are for, holds 21 ps at FF.

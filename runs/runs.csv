@@ -13,3 +13,7 @@ top-place-3,garfish_bpi,place,82.08,0,8.36,,,5396,,34485,committed top and tile 
 2026-12-23_tile_route_2,bpi_tile,cts,93.2,0,10.0,,,3473,65,,input hold repaired 30 ps under the constraints; 1722 hold buffers
 2026-12-23_tile_route_2,bpi_tile,route,43.4,0,10.5,12185,0,3506,65,,global routes after repair; overflow against the 25% of tracks held back
 2026-12-23_tile_route_2,bpi_tile,final,55.9,0,8.5,,0,3506,65,25197,extracted; sign-off passes with setup 72.6 ps and hold 7.8 ps (FF)
+top-route-1,garfish_bpi,route,-197.8,-3900.6,8.2,3365,678,,,,global-route slack; 600 of the router's violations in the rows south of the tiles
+top-route-2,garfish_bpi,route,-9.2,-43.7,5.4,611,0,,,,rows south of the tiles blocked; 12442 crosstalk buffers at global route
+top-route-3,garfish_bpi,route,57.6,0,6.4,881,0,,,,crosstalk repair off; core_clk slack at global route
+top-route-6,garfish_bpi,final,82.3,0,9.6,1012,0,5699,75.5,43357,extracted; sign-off timing setup 74.9 ps hold 8.9 ps; ir VSS 2.82% fails

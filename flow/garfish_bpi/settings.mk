@@ -34,3 +34,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
+
+# clock tree and repair; the tree's cells, clock wire layer, margins and
+# the router's settings are the tile's
+export TOP_CLOCK_SKEW = 40
+
+# finish: the SRAMs come as abstracts only
+export GDS_ALLOW_EMPTY = fakeram.*

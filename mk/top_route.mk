@@ -1,0 +1,83 @@
+# garfish_bpi: clock tree, routing, finish, sign-off and flat timing
+
+TOP_FAST_LIBS = $(call CORNER_LIBS,FF)
+TOP_SIGNOFF_THREADS ?= 8
+TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+# The tool folder may name a script of the tool's own settings for routing.
+TOP_ROUTE_HOOK ?=
+TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+  TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib
+
+.PHONY: cts-top route-top gds-top signoff-top flat-timing
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.def
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.def
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.def
+
+$(eval $(call stamp,top_placed,$(TOP_BUILD)/3_place.odb))
+$(eval $(call stamp,top_cts,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call stamp,top_routed,$(TOP_BUILD)/5_route.odb))
+$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib))
+
+TOP_ROUTE_STAGES = $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_final.def
+$(TOP_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)
+
+cts-top: $(TOP_BUILD)/4_cts.def
+
+$(TOP_BUILD)/4_cts.def: $(STAMPS)/top_placed.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/3_place.def
+	$(call place_and_route,flow/garfish_bpi/cts.tcl,$(TOP_BUILD)/logs/4_cts.log,\
+	  DB=$(TOP_BUILD)/3_place.odb $(TOP_STAGE_VARIABLES))
+
+route-top: $(TOP_BUILD)/5_route.def
+
+$(TOP_BUILD)/5_route.def: $(STAMPS)/top_cts.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/4_cts.def
+	$(call place_and_route,flow/garfish_bpi/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
+	  DB=$(TOP_BUILD)/4_cts.odb ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(TOP_STAGE_VARIABLES))
+
+$(TOP_BUILD)/6_final.def: $(STAMPS)/top_routed.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_route.def
+	$(call place_and_route,flow/garfish_bpi/finish.tcl,$(TOP_BUILD)/logs/6_finish.log,\
+	  DB=$(TOP_BUILD)/5_route.odb $(TOP_STAGE_VARIABLES))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.def
+
+# GDS: the DEF streamed by KLayout and merged with the cells' and the
+# tile's layout. The SRAMs have none in the platform and stay empty cells.
+gds-top: $(TOP_BUILD)/6_final.gds
+
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(TILE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(RAM_LEF) $(TILE_LEF) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TILE_BUILD)/6_final.gds
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(TOP_CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+
+signoff-top: $(TOP_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+
+# Flat timing: the top's and every tile's routed netlist and parasitics,
+# one session for each mode and corner
+FLAT_REPORTS = $(TOP_BUILD)/flat_timing
+FLAT_RUNS = func_ss func_ff shift_ss shift_ff
+FLAT_SDC_func = constraints/garfish_bpi.sdc
+FLAT_SDC_shift = constraints/garfish_bpi_shift.sdc
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+FLAT_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
+FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
+
+flat-timing: $(addprefix $(FLAT_REPORTS)/,$(addsuffix .summary.txt,$(FLAT_RUNS)))
+	cat $^
+
+$(FLAT_REPORTS)/%.summary.txt: FORCE
+	$(call place_and_route,scripts/flat_timing.tcl,$(FLAT_REPORTS)/$*.log,\
+	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$*))) \
+	  FLAT_LIBS="$(call CORNER_LIBS,$(call UPPER,$(word 2,$(subst _, ,$*))))" \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_REPORTS=$(FLAT_REPORTS))
