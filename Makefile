@@ -48,6 +48,8 @@ help:
 	@echo "make scan-tile | scan-top | xreset   own scan shift and four-state reset checks"
 	@echo "make test-tile-unit | test-top-unit | test-sequencer   unit testbenches"
 	@echo "make bench-sim        the top-level bench in the four-state simulator"
+	@echo "make signoff          both levels to GDS, sign-off and the own checks"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "make ci               what CI runs"
 	@echo "Variables: BUILD (build folder), TILE_RTL (source list)"
 

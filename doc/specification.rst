@@ -686,3 +686,15 @@ own run under the sustained workload, drawn at the tile's M5 straps with all
 tiles active. Without the tiles' current the top's grid would be judged at
 a small fraction of its real load. The top is fed at bump sites on its M9
 straps, modelled on a 50 um grid.
+
+RTL freeze
+----------
+
+The RTL is frozen. The runs through routing and sign-off at both levels
+called for no RTL change, and coverage is held to 90% of lines and
+branches in CI. The die outline is frozen with it: 1038.96 x 129.87 um
+(134,930 um2), an 8:1 rectangle derived in the floorplan description from
+the tile at 58% utilization (49.68 x 115.02 um), sixteen tiles with 10 um
+channels, the APB strip and the centre region that the patch buffer needs.
+From now on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in the runs.

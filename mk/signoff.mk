@@ -1,0 +1,52 @@
+# make signoff: both levels from the sources to GDS, the sign-off command on
+# each, and the project's own checks, with a summary of what passed and
+# what is open. make handoff gathers the views for chip integration.
+
+SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
+
+# The top is built on the routed tile's views, and the scan shift runs on
+# the final netlists.
+SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_TREE=1 \
+  TILE_VIEW_PARASITICS=extracted SCAN_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
+  SCAN_TOP_NETLIST=$(TOP_BUILD)/6_final.v
+
+SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top signoff-top flat-timing \
+  scan-tile scan-top xreset check-floorplan
+
+.PHONY: signoff handoff
+
+# Every step runs even if one before it failed; the summary lists each.
+signoff:
+	mkdir -p $(BUILD)
+	rm -f $(SIGNOFF_SUMMARY)
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_VARIABLES) > $(BUILD)/signoff_$$step.log 2>&1; then \
+	    echo "pass  $$step" >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    echo "FAIL  $$step (see $(BUILD)/signoff_$$step.log)" >> $(SIGNOFF_SUMMARY); \
+	    status=1; \
+	  fi; \
+	done; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff_signoff-tile.log $(BUILD)/signoff_signoff-top.log >> $(SIGNOFF_SUMMARY) || true; \
+	cat $(SIGNOFF_SUMMARY); \
+	exit $$status
+
+# Views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF
+# and SDC of the tile, and GDS, netlist, SPEF and SDC of the top. The top's
+# own LEF and Liberty are not written yet, so this target fails until they
+# are.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FILES = $(TILE_BUILD)/6_final.gds $(TILE_LEF) $(TILE_VIEWS)/bpi_tile_ss.lib \
+  $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib $(TILE_BUILD)/6_final.v \
+  $(TILE_BUILD)/6_final.spef $(TILE_SDC) constraints/bpi_tile_shift.sdc \
+  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+  $(TOP_SDC) constraints/garfish_bpi_shift.sdc \
+  $(TOP_BUILD)/views/garfish_bpi.lef $(TOP_BUILD)/views/garfish_bpi_ss.lib
+
+handoff:
+	mkdir -p $(HANDOFF)
+	for file in $(HANDOFF_FILES); do \
+	  test -f $$file || { echo "handoff: $$file is not built"; exit 1; }; \
+	  cp $$file $(HANDOFF)/; \
+	done
