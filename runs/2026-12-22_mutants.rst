@@ -8,12 +8,12 @@ and realistic jobs gave each tile only about 100 jobs with coordinates near
 1, so few of them reached the paths. The control survivors included the
 collector's round-robin holder choice and a ``fill_ready`` term.
 
-=============  ============  =============  ===========================
+=============  ============  ==============  ===========================
 Run            all (>= 26)   control (>=14)  bench runs, wall time
-=============  ============  =============  ===========================
-first          22 of 30      12 of 20       11 runs, 3.7 s
-final          28 of 30      14 of 20       12 runs, 8.6 s
-=============  ============  =============  ===========================
+=============  ============  ==============  ===========================
+first          22 of 30      12 of 20        11 runs, 3.7 s
+final          28 of 30      14 of 20        12 runs, 8.6 s
+=============  ============  ==============  ===========================
 
 The bench gained a stress run (5,752 jobs on a third patch image with each
 axis scaled by its own power of two, exact zeros, deep cancellation and
