@@ -28,9 +28,11 @@ define synthesize
 	  || { tail -30 $(5)/synth.log; exit 1; }
 endef
 
-# $(call place_and_route,SCRIPT,LOG,VARIABLES)
+# $(call place_and_route,SCRIPT,LOG,VARIABLES,SETTINGS)
+# SETTINGS are shell files of variable assignments, exported to the tool.
 define place_and_route
 	mkdir -p $(dir $(2))
+	set -a; for settings in $(4); do . ./$$settings; done; set +a; \
 	$(3) $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
