@@ -29,9 +29,11 @@ TILE = bpi_tile
 TILE_BUILD = $(BUILD)/$(TILE)
 TILE_RTL ?= rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
 TILE_SDC = constraints/bpi_tile.sdc
-TILE_FLOW = $(wildcard flow/bpi_tile/*.tcl flow/bpi_tile/*.mk flow/common/*.tcl)
+TILE_FLOW = $(wildcard flow/bpi_tile/*.tcl flow/bpi_tile/*.sh flow/common/*.tcl flow/common/*.sh)
 
-include flow/bpi_tile/settings.mk
+# Each level's layout settings reach only its own stages.
+TILE_SETTINGS = flow/common/settings.sh flow/bpi_tile/settings.sh
+LAYOUT_THREADS = 8
 
 .DELETE_ON_ERROR:
 .PHONY: help synth-tile floorplan-tile place-tile equiv-tile clean-tile
@@ -93,13 +95,13 @@ floorplan-tile: $(TILE_BUILD)/2_floorplan.def
 
 $(TILE_BUILD)/2_floorplan.def: $(STAMPS)/tile_netlist.sha $(STAMPS)/tile_flow.sha | $(TILE_BUILD)/synth.v
 	$(call place_and_route,flow/bpi_tile/floorplan.tcl,$(TILE_BUILD)/logs/2_floorplan.log,\
-	  NETLIST=$(TILE_BUILD)/synth.v SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD))
+	  NETLIST=$(TILE_BUILD)/synth.v SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD),$(TILE_SETTINGS))
 
 place-tile: $(TILE_BUILD)/3_place.def
 
 $(TILE_BUILD)/3_place.def: $(STAMPS)/tile_floorplan.sha $(STAMPS)/tile_flow.sha | $(TILE_BUILD)/2_floorplan.def
 	$(call place_and_route,flow/bpi_tile/place.tcl,$(TILE_BUILD)/logs/3_place.log,\
-	  DB=$(TILE_BUILD)/2_floorplan.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD))
+	  DB=$(TILE_BUILD)/2_floorplan.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD),$(TILE_SETTINGS))
 
 # Scan is held off and its outputs are left out on both sides.
 equiv-tile: $(TILE_BUILD)/3_place.def

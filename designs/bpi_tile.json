@@ -79,7 +79,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/bpi_tile/settings.mk",
+    "config": "flow/bpi_tile/settings.sh",
     "sdc": [
       "constraints/bpi_tile.sdc"
     ]

@@ -93,7 +93,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/garfish_bpi/settings.mk",
+    "config": "flow/garfish_bpi/settings.sh",
     "sdc": [
       "constraints/garfish_bpi.sdc"
     ]

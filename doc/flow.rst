@@ -7,6 +7,14 @@ own, which runs from the project's root through make. Each step writes a
 database and a DEF under ``build/bpi_tile/``. The commands of synthesis,
 the router and the equivalence checker are listed in ``tools/README.rst``.
 
+Each level's layout settings stand in ``flow/bpi_tile/settings.sh`` and
+``flow/garfish_bpi/settings.sh``, after those that both levels share in
+``flow/common/settings.sh`` (cells of the clock tree, margins, the
+router's settings). They are plain shell assignments, which the shell of a
+layout stage reads just before it starts the tool, so a level's values
+reach only its own stages. Both levels use the same names for their
+routing layers, density and port buffers.
+
 ========================  ==============================================
 Target                    Result
 ========================  ==============================================
@@ -214,9 +222,7 @@ again on the global routes, at both corners, and the nets that it touched
 are routed again. Detailed routing runs on eight threads and stops after
 40 rounds, since a route that has not closed by then will not.
 
-The tile routes M2 to M5 only. The top's settings are read after the
-tile's and set the highest layer to M7, so the tile's stages give M5
-again.
+The tile routes M2 to M5 only.
 
 ASAP7's technology LEF has no antenna rules. The antenna check still runs
 after global and detailed routing, and finds nothing.

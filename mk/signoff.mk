@@ -10,7 +10,7 @@ SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_T
   TILE_VIEW_PARASITICS=extracted SCAN_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
   SCAN_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 
-SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top signoff-top flat-timing \
+SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing \
   scan-tile scan-top xreset check-floorplan
 
 .PHONY: signoff handoff
@@ -33,18 +33,17 @@ signoff:
 	exit $$status
 
 # Views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF
-# and SDC of the tile, and GDS, netlist, SPEF and SDC of the top. The top's
-# own LEF and Liberty are not written yet, so this target fails until they
-# are.
+# and SDC of each level, from the builds that make signoff leaves.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_FILES = $(TILE_BUILD)/6_final.gds $(TILE_LEF) $(TILE_VIEWS)/bpi_tile_ss.lib \
   $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib $(TILE_BUILD)/6_final.v \
   $(TILE_BUILD)/6_final.spef $(TILE_SDC) constraints/bpi_tile_shift.sdc \
   $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
   $(TOP_SDC) constraints/garfish_bpi_shift.sdc \
-  $(TOP_BUILD)/views/garfish_bpi.lef $(TOP_BUILD)/views/garfish_bpi_ss.lib
+  $(TOP_VIEW_FILES)
 
 handoff:
+	$(MAKE) --no-print-directory gds-tile tile-views gds-top top-views $(SIGNOFF_VARIABLES)
 	mkdir -p $(HANDOFF)
 	for file in $(HANDOFF_FILES); do \
 	  test -f $$file || { echo "handoff: $$file is not built"; exit 1; }; \

@@ -15,27 +15,23 @@ cts-tile: $(TILE_BUILD)/4_cts.def
 
 $(TILE_BUILD)/4_cts.def: $(STAMPS)/tile_placed.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/3_place.def
 	$(call place_and_route,flow/bpi_tile/cts.tcl,$(TILE_BUILD)/logs/4_cts.log,\
-	  DB=$(TILE_BUILD)/3_place.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)")
+	  DB=$(TILE_BUILD)/3_place.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
 
 route-tile: $(TILE_BUILD)/5_route.def
 
 $(TILE_BUILD)/5_route.def: $(STAMPS)/tile_cts.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/4_cts.def
 	$(call place_and_route,flow/bpi_tile/route.tcl,$(TILE_BUILD)/logs/5_route.log,\
-	  DB=$(TILE_BUILD)/4_cts.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)")
+	  DB=$(TILE_BUILD)/4_cts.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
 
 gds-tile: $(TILE_BUILD)/6_final.gds
 
 $(TILE_BUILD)/6_final.def: $(STAMPS)/tile_routed.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/5_route.def
 	$(call place_and_route,flow/bpi_tile/finish.tcl,$(TILE_BUILD)/logs/6_finish.log,\
-	  DB=$(TILE_BUILD)/5_route.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)")
+	  DB=$(TILE_BUILD)/5_route.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
 
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.def
 
-# The top's settings are read after the tile's and set the top's highest
-# layer, M7, so the tile's own is given again here. Private keeps both
-# values from the stages before.
 TILE_ROUTE_STAGES = $(TILE_BUILD)/4_cts.def $(TILE_BUILD)/5_route.def $(TILE_BUILD)/6_final.def
-$(TILE_ROUTE_STAGES): private MAX_ROUTING_LAYER = M5
 $(TILE_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)
 
 # GDS: the DEF streamed by KLayout with the platform's technology and

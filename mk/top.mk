@@ -4,9 +4,8 @@ TOP = garfish_bpi
 TOP_BUILD = $(BUILD)/$(TOP)
 TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC = constraints/garfish_bpi.sdc
-TOP_FLOW = $(wildcard flow/garfish_bpi/*.tcl flow/garfish_bpi/*.mk flow/common/*.tcl)
-
-include flow/garfish_bpi/settings.mk
+TOP_FLOW = $(wildcard flow/garfish_bpi/*.tcl flow/garfish_bpi/*.sh flow/common/*.tcl flow/common/*.sh)
+TOP_SETTINGS = flow/common/settings.sh flow/garfish_bpi/settings.sh
 
 export RAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -39,12 +38,12 @@ $(TILE_VIEWS)/bpi_tile.sdc: $(TILE_SDC)
 
 # Each corner in a session of its own, since a session with several
 # corners gives every view the slow clock-to-output.
-$(eval $(call stamp,tile_views,$(TILE_VIEW_SOURCE) $(TILE_SDC) flow/garfish_bpi/tile_views.tcl))
+$(eval $(call stamp,tile_views,$(TILE_VIEW_SOURCE) $(TILE_SDC) flow/views.tcl))
 
 $(TILE_VIEWS)/bpi_tile_%.lib: $(STAMPS)/tile_views.sha | $(TILE_VIEWS)/bpi_tile.sdc
-	$(call place_and_route,flow/garfish_bpi/tile_views.tcl,$(TILE_VIEWS)/logs/$*.log,\
-	  TILE_DEF=$(TILE_VIEW_SOURCE) VIEW_SDC=$(TILE_VIEWS)/bpi_tile.sdc VIEWS_DIR=$(TILE_VIEWS) \
-	  VIEW_CORNER=$* VIEW_LIBS="$(call CORNER_LIBS,$(call UPPER,$*))" \
+	$(call place_and_route,flow/views.tcl,$(TILE_VIEWS)/logs/$*.log,\
+	  VIEW_DESIGN=$(TILE) VIEW_DEF=$(TILE_VIEW_SOURCE) VIEW_SDC=$(TILE_VIEWS)/bpi_tile.sdc VIEWS_DIR=$(TILE_VIEWS) \
+	  VIEW_CORNER=$* VIEW_LEFS= VIEW_LIBS="$(call CORNER_LIBS,$(call UPPER,$*))" \
 	  VIEW_CLOCK_TREE=$(TILE_VIEW_CLOCK_TREE) VIEW_PARASITICS=$(TILE_VIEW_PARASITICS))
 
 $(TILE_LEF): $(TILE_VIEWS)/bpi_tile_ss.lib
@@ -65,13 +64,13 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.def
 
 $(TOP_BUILD)/2_floorplan.def: $(STAMPS)/top_netlist.sha $(STAMPS)/top_flow.sha | $(TOP_BUILD)/synth.v
 	$(call place_and_route,flow/garfish_bpi/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log,\
-	  NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD))
+	  NETLIST=$(TOP_BUILD)/synth.v SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD),$(TOP_SETTINGS))
 
 place-top: $(TOP_BUILD)/3_place.def
 
 $(TOP_BUILD)/3_place.def: $(STAMPS)/top_floorplan.sha $(STAMPS)/top_flow.sha | $(TOP_BUILD)/2_floorplan.def
 	$(call place_and_route,flow/garfish_bpi/place.tcl,$(TOP_BUILD)/logs/3_place.log,\
-	  DB=$(TOP_BUILD)/2_floorplan.odb SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD))
+	  DB=$(TOP_BUILD)/2_floorplan.odb SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD),$(TOP_SETTINGS))
 
 clean-top:
 	rm -rf $(TOP_BUILD) $(TILE_VIEWS)

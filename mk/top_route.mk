@@ -8,7 +8,7 @@ TOP_ROUTE_HOOK ?=
 TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
   TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib
 
-.PHONY: cts-top route-top gds-top signoff-top flat-timing
+.PHONY: cts-top route-top gds-top top-views signoff-top flat-timing
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.def
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.def
@@ -26,17 +26,17 @@ cts-top: $(TOP_BUILD)/4_cts.def
 
 $(TOP_BUILD)/4_cts.def: $(STAMPS)/top_placed.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/3_place.def
 	$(call place_and_route,flow/garfish_bpi/cts.tcl,$(TOP_BUILD)/logs/4_cts.log,\
-	  DB=$(TOP_BUILD)/3_place.odb $(TOP_STAGE_VARIABLES))
+	  DB=$(TOP_BUILD)/3_place.odb $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
 route-top: $(TOP_BUILD)/5_route.def
 
 $(TOP_BUILD)/5_route.def: $(STAMPS)/top_cts.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/4_cts.def
 	$(call place_and_route,flow/garfish_bpi/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
-	  DB=$(TOP_BUILD)/4_cts.odb ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(TOP_STAGE_VARIABLES))
+	  DB=$(TOP_BUILD)/4_cts.odb ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/6_final.def: $(STAMPS)/top_routed.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_route.def
 	$(call place_and_route,flow/garfish_bpi/finish.tcl,$(TOP_BUILD)/logs/6_finish.log,\
-	  DB=$(TOP_BUILD)/5_route.odb $(TOP_STAGE_VARIABLES))
+	  DB=$(TOP_BUILD)/5_route.odb $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.def
 
@@ -56,6 +56,31 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TI
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+
+# The top's own abstract and timing views for integration, each corner in a
+# session of its own, from the routed top on the tile's views of the same
+# corner. The SRAM has a typical view only, which serves every corner.
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_VIEW_FILES = $(TOP_VIEWS)/garfish_bpi.lef $(TOP_VIEWS)/garfish_bpi_ss.lib \
+  $(TOP_VIEWS)/garfish_bpi_tt.lib $(TOP_VIEWS)/garfish_bpi_ff.lib
+
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/garfish_bpi.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(eval $(call stamp,top_views,$(TOP_BUILD)/6_final.def $(TOP_SDC) flow/views.tcl $(TILE_LEF) \
+  $(TILE_VIEWS)/bpi_tile_ss.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib))
+
+$(TOP_VIEWS)/garfish_bpi_%.lib: $(STAMPS)/top_views.sha | $(TOP_VIEWS)/garfish_bpi.sdc
+	$(call place_and_route,flow/views.tcl,$(TOP_VIEWS)/logs/$*.log,\
+	  VIEW_DESIGN=$(TOP) VIEW_DEF=$(TOP_BUILD)/6_final.def VIEW_SDC=$(TOP_VIEWS)/garfish_bpi.sdc VIEWS_DIR=$(TOP_VIEWS) \
+	  VIEW_CORNER=$* VIEW_LEFS="$(RAM_LEF) $(TILE_LEF)" \
+	  VIEW_LIBS="$(call CORNER_LIBS,$(call UPPER,$*)) $(RAM_LIB) $(TILE_VIEWS)/bpi_tile_$*.lib" \
+	  VIEW_CLOCK_TREE=1 VIEW_PARASITICS=extracted)
+
+$(TOP_VIEWS)/garfish_bpi.lef: $(TOP_VIEWS)/garfish_bpi_ss.lib
 
 signoff-top: $(TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)

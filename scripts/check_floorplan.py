@@ -29,17 +29,24 @@ class Failure(Exception):
     pass
 
 
+COMMON_SETTINGS = "flow/common/settings.sh"
+TILE_SETTINGS = "flow/bpi_tile/settings.sh"
+TOP_SETTINGS = "flow/garfish_bpi/settings.sh"
+
+
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
+def read_settings(*paths):
+    """Reads shell assignments, later files overriding earlier ones."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"([A-Z_]+)=(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("'")
     return settings
 
 
@@ -638,7 +645,7 @@ def main():
 
     report = Report()
     try:
-        needed = list(lefs) + ["flow/bpi_tile/settings.mk", "flow/garfish_bpi/settings.mk"]
+        needed = list(lefs) + [COMMON_SETTINGS, TILE_SETTINGS, TOP_SETTINGS]
         if arguments.level in ("tile", "both"):
             needed.append(tile_def)
         if arguments.level in ("top", "both"):
@@ -648,9 +655,9 @@ def main():
             raise Failure("missing input: " + ", ".join(missing))
         lef = Lef(lefs + ([tile_lef] if os.path.isfile(tile_lef) else []))
         if arguments.level in ("tile", "both"):
-            check_tile(report, Def(tile_def), lef, read_settings("flow/bpi_tile/settings.mk"))
+            check_tile(report, Def(tile_def), lef, read_settings(COMMON_SETTINGS, TILE_SETTINGS))
         if arguments.level in ("top", "both"):
-            check_top(report, Def(top_def), lef, read_settings("flow/garfish_bpi/settings.mk"))
+            check_top(report, Def(top_def), lef, read_settings(COMMON_SETTINGS, TOP_SETTINGS))
     except Failure as error:
         report.failures.append(f"FAIL {error}")
 

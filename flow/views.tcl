@@ -1,16 +1,16 @@
-# Abstract and timing view of the tile, one corner a session
+# Abstract and timing view of a hardened level, one corner a session
 
 read_lef $env(TECH_LEF)
-foreach lef $env(SC_LEF) {
+foreach lef [concat $env(SC_LEF) $env(VIEW_LEFS)] {
   read_lef $lef
 }
 foreach lib $env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_def $env(TILE_DEF)
+read_def $env(VIEW_DEF)
 
-# Once the tile has its clock tree, the model carries the tree's insertion
-# delay, and the tile's port budgets count from its registers' mean arrival.
+# Once the level has its clock tree, the model carries the tree's insertion
+# delay, and its port budgets count from its registers' mean arrival.
 set clock_tree $env(VIEW_CLOCK_TREE)
 if {$clock_tree} {
   set ::clock_tree_built 1
@@ -27,9 +27,10 @@ if {$env(VIEW_PARASITICS) eq "extracted"} {
   estimate_parasitics -placement
 }
 
+set design $env(VIEW_DESIGN)
 set corner $env(VIEW_CORNER)
-write_timing_model -library_name bpi_tile_$corner $env(VIEWS_DIR)/bpi_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner $env(VIEWS_DIR)/${design}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $env(VIEWS_DIR)/bpi_tile.lef
+  write_abstract_lef -bloat_occupied_layers $env(VIEWS_DIR)/$design.lef
 }

@@ -1,0 +1,38 @@
+# garfish_bpi layout settings, read by the shell of each of the top's stages
+
+# floorplan
+TILE_CHANNEL=10
+TILE_MARGIN=1.35
+APB_STRIP=12
+MACRO_GRID=2.16
+MACRO_HALO_X=1.08
+MACRO_HALO_Y=0.54
+CENTRE_SIDE=10
+RAM_MASTER=fakeram_256x64
+RAM_CHANNEL_A=8
+RAM_CHANNEL_B=12
+RAM_SOUTH=12.96
+RAM_GAP=1.08
+TAP_PITCH=25
+PIN_LAYER_HORIZONTAL=M4
+PIN_LAYER_VERTICAL=M5
+
+# scan: chains 0 to 7 through the tiles, 8 and 9 for core_clk, 10 for pclk
+SCAN_SKIP='u_core_reset.u_sync.* u_apb_reset.u_sync.*'
+SCAN_CORE_IN='scan_in[8] scan_in[9]'
+SCAN_CORE_OUT='scan_out[8] scan_out[9]'
+SCAN_APB_IN='scan_in[10]'
+SCAN_APB_OUT='scan_out[10]'
+SCAN_WEST_OUT='scan_out[0] scan_out[1] scan_out[2] scan_out[3]'
+SCAN_EAST_OUT='scan_out[4] scan_out[5] scan_out[6] scan_out[7]'
+SCAN_BUFFER=BUFx2_ASAP7_75t_L
+SCAN_COLUMN=10
+
+# placement
+MIN_ROUTING_LAYER=M2
+MAX_ROUTING_LAYER=M7
+PLACE_DENSITY=0.60
+PORT_BUFFER=BUFx4_ASAP7_75t_L
+
+# clock tree
+TOP_CLOCK_SKEW=40
