@@ -173,18 +173,34 @@ M5          0.12        5.4          straps over the channels and the centre,
 M6          0.288       5.4          straps across the whole die, landing on
                                      the tiles' M5 strap pins
 M7          0.544       10.8         straps joining M6 to the mesh
-M8          1.6         25           mesh
-M9          1.6         50           mesh and supply pins, fed at the bumps
+M8          1.6         12.5         mesh, one VSS and one VDD strap a pitch
+M9          1.6         50           three straps of one rail under each
+                                     bump column, 5 um apart
 ==========  ==========  ===========  =========================================
 
 The static IR budget is 3% of the supply per rail, of which 1.0% is spent
 inside a tile and 2.0% in the top's grid, because the two drops add. The
 top's analysis loads its grid with its own cells, 1.5 mW for each SRAM and
 every tile at the power of the tile's own run, drawn at its M5 straps with
-all tiles active. The bumps are modelled on a 50 um grid on the M9 straps,
-which is why M9 has a 50 um pitch. Vias between M6 and M7 and between M8
-and M9 use wider cut pitches, since the default arrays break the deck's
-spacing rules.
+all tiles active.
+
+The bumps of each rail stand on a 50 um grid, in rows 15, 65 and 115 um
+above the south edge. The VSS columns start at x = 19.5 um and the VDD
+columns lie 25 um east of them, so a VDD and a VSS pad (16 um each) never
+meet. Each pad covers the three M9 straps of its column and, in the row
+direction, the M8 pair whose centre lies under the pad's centre, so the
+pad's current goes down into M8 at once. The sign-off analysis feeds each
+pad at nine points, three along each strap, listed in
+``signoff/garfish_bpi.bumps.toml`` (written by ``scripts/bumps.py``).
+
+M9 straps may be at most 2 um wide in ASAP7 and are thin (0.4 ohm a
+square), so current that runs along them drops quickly. In the first
+routed top the bumps sat beside the M8 straps, and every milliampere of
+VSS current ran 5 to 7 um along one 1.6 um strap before reaching M8, which
+gave a VSS drop of 2.82%. The arrangement above puts the pads over M8 and
+gives about 1% (``runs/2026-12-23_top_ir.rst``). Vias between M6 and M7
+and between M8 and M9 use wider cut pitches, since the default arrays
+break the deck's spacing rules.
 
 Scan at the top
 ---------------

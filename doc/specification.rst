@@ -684,8 +684,9 @@ levels add. The top's IR analysis loads its grid with its own cells, 1.5 mW
 for each SRAM, and every tile instance at the power measured in the tile's
 own run under the sustained workload, drawn at the tile's M5 straps with all
 tiles active. Without the tiles' current the top's grid would be judged at
-a small fraction of its real load. The top is fed at bump sites on its M9
-straps, modelled on a 50 um grid.
+a small fraction of its real load. The top is fed at 16 um bumps over its
+M9 straps, each rail's bumps on a 50 um grid, as the floorplan
+description places them.
 
 RTL freeze
 ----------

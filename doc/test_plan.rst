@@ -229,11 +229,12 @@ cycles with the completing edge). A read that completes within that time
 of the reset's falling edge may still return the count; any later one
 must end with ``apb_pslverr``.
 
-Layout checks not built yet
----------------------------
+Layout checks
+-------------
 
-These cases are covered by layout runs that do not exist yet. They are
-listed here so that the runs are built with them.
+These cases are judged on the routed layout, by the sign-off command's ir
+check on the top and by ``make flat-timing``. Both are steps of
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +247,12 @@ listed here so that the runs are built with them.
      - The top's grid is loaded with its own cells, 1.5 mW for each SRAM,
        and every tile instance at the power of the tile's own run under
        the sustained workload, drawn at its M5 straps with all tiles
-       active, fed at bump sites on M9 on a 50 um grid (R-4).
+       active, fed at 16 um bumps over M9, each rail's bumps on a 50 um
+       grid (R-4).
      - Static drop at most 2.0% in the top, and at most 3% with the tile's
        own drop added.
    * - Flat timing at the fast corner
      - Each tile instance with its own parasitics, the spine registers
        clocked early by the tile's insertion delay (DR-7).
-     - No hold miss on the spine's paths into the tiles.
+     - No hold miss between registers, and none on the paths that cross
+       a tile's edge.

@@ -16,8 +16,17 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 50.0 -offset 12.0
+
+# Bumps of each rail stand on a 50 um grid in rows 15, 65 and 115 um up,
+# the VSS columns from x = 19.5 um and the VDD columns 25 um further east.
+# Each 16 um pad covers three M9 straps of its rail and the M8 pair under
+# it, so its current reaches M8 without running along the thin M9 straps.
+# A pair of M8 straps every 12.5 um keeps the M7 straps' runs short.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 13.7
+foreach strap {-5.0 0.0 5.0} {
+  add_pdn_stripe -grid top -layer M9 -nets VSS -width 1.6 -pitch 50.0 -offset [expr {19.5 + $strap}]
+  add_pdn_stripe -grid top -layer M9 -nets VDD -width 1.6 -pitch 50.0 -offset [expr {44.5 + $strap}]
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
