@@ -116,6 +116,15 @@ global_connect
 
 # Placement with the chains in place, then buffers at the ports and on long wires
 buffer_ports -inputs -outputs -buffer_cell $env(PORT_BUFFER)
+
+# The nets between the pins and their buffers are held, since setup repair
+# would otherwise take out a port buffer and hang logic on the pin itself.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
 global_placement -density $env(PLACE_DENSITY) -timing_driven -skip_io
 estimate_parasitics -placement
 repair_design
