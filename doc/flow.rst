@@ -190,21 +190,19 @@ constraints as they are, inputs into late registers missed hold at SS by
 The insertion delay is the mean clock arrival at the tile's flops, from
 the clock pin. The top taps each tile's clock pin earlier by this much.
 The timing views carry the earliest and latest arrival as the clock tree
-paths of ``core_clk``. The figures of run ``2026-12-23_tile_route_2``, from
+paths of ``core_clk``. The figures of run ``2026-12-23_tile_route_3``, from
 sign-off on extracted wires, are:
 
-=======  ================  ==========================
-Corner   Insertion delay   Arrival at the flops
-=======  ================  ==========================
-SS       205 ps            166 to 262 ps
-TT       152 ps
-FF       122 ps            98 to 151 ps
-=======  ================  ==========================
+=======  ================
+Corner   Insertion delay
+=======  ================
+SS       182 ps
+TT       134 ps
+FF       108 ps
+=======  ================
 
-The skew between registers on one path is 59 ps and the clock slew at the
-flops 49 ps. The spread of arrivals counts the 5% derates, which widen it
-by about 20 ps at SS. The tree has 85 buffers (19 BUFx12, 50 BUFx8 and 16
-BUFx4).
+The skew between registers on one path is 60 ps and the clock slew at the
+flops 47 ps. The tree has 90 buffers (18 BUFx12, 50 BUFx8 and 22 BUFx4).
 
 Routing
 -------
@@ -239,10 +237,13 @@ platform's technology file and merges the cells' GDS into ``6_final.gds``.
 The database and the DEF are written before extraction, which drops the
 router's patches.
 
-The top reads the tile through its abstract and timing views::
-
-    make tile-views TILE_VIEW_SOURCE=build/bpi_tile/6_final.def \
-      TILE_VIEW_CLOCK_TREE=1 TILE_VIEW_PARASITICS=extracted
+The top reads the tile through its abstract and timing views
+(``make tile-views``). They are written from the placed tile until the
+routed one exists, and from the routed tile, with its clock tree and
+extracted wires, once it does. Each corner is written in a session of its
+own, since a session with several corners gives the fast view the slow
+clock-to-output. ``make top-views`` writes the top's own views the same
+way, on the tile's views of each corner, for integration.
 
 ``make signoff-tile`` runs the sign-off command on the tile, from the
 files under ``build/``.
@@ -250,30 +251,35 @@ files under ``build/``.
 Results
 -------
 
-Slack of run ``2026-12-23_tile_route_2`` after each step, in ps. Placement
+Slack of run ``2026-12-23_tile_route_3`` after each step, in ps. Placement
 is timed with an ideal clock at SS alone, the later steps with the tree at
 both corners, and the final step on extracted wires.
 
 ================================  =======  =======  =======  =======
 Step                              SS WNS   SS hold  FF WNS   FF hold
 ================================  =======  =======  =======  =======
-Placement                         +116.2   +28.6
-Clock tree and repair             +93.2    +21.9    +230.1   +10.0
-Global route, before repair       +36.1    +15.0    +220.6   +3.0
-Global route, after repair        +43.4    +26.4    +192.6   +10.5
-Detailed route, extracted         +55.9    +26.1    +215.4   +8.5
-Sign-off                          +72.6    +24.9    +221.5   +7.8
+Placement                         +117.6   +28.8
+Clock tree and repair             +81.8    +19.0    +229.1   +10.0
+Global route, after repair        +27.6    +22.6    +219.4   +9.5
+Detailed route, extracted         +38.8    +24.1    +227.4   +9.0
+Sign-off                          +52.5    +23.9    +238.0   +8.5
 ================================  =======  =======  =======  =======
 
 No step leaves a negative slack, so every TNS is 0. The detailed router
 ends with no violation, and so does its check of the filled layout.
 
+The run before it, ``2026-12-23_tile_route_2``, placed the tile with the
+top's settings by mistake (M7 as highest layer for wire estimates, a
+density of 0.60 and BUFx4 port buffers) and signed off with +72.6 ps. With
+the tile's own settings setup at global route is 16 ps lower and at
+sign-off 20 ps lower, and both still meet.
+
 ====================================  ======================
 Figure                                Value
 ====================================  ======================
-Cells, without fill and taps          25,212
-Cell area                             3476 um2 (65.4%)
-Wire                                  249,078 um on M2 to M5
-Power at the bench's workload         3.40 mW
-Supply drop                           0.28%
+Cells, without fill and taps          25,254
+Cell area                             3470 um2 (65.3%)
+Wire                                  248,810 um on M2 to M5
+Power at the bench's workload         3.37 mW
+Supply drop                           0.19%
 ====================================  ======================

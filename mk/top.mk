@@ -18,12 +18,13 @@ CORNER_LIBS = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_2
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 UPPER = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-# tile views, from the placed tile until the routed one exists; the routed
-# tile takes TILE_VIEW_CLOCK_TREE=1 and TILE_VIEW_PARASITICS=extracted
+# tile views, from the placed tile until the routed one exists, and from
+# the routed tile, with its clock tree and extracted wires, once it does
 TILE_VIEWS = $(TILE_BUILD)/views
-TILE_VIEW_SOURCE ?= $(TILE_BUILD)/3_place.def
-TILE_VIEW_CLOCK_TREE ?= 0
-TILE_VIEW_PARASITICS ?= placement
+TILE_ROUTED = $(wildcard $(TILE_BUILD)/6_final.def)
+TILE_VIEW_SOURCE ?= $(if $(TILE_ROUTED),$(TILE_BUILD)/6_final.def,$(TILE_BUILD)/3_place.def)
+TILE_VIEW_CLOCK_TREE ?= $(if $(TILE_ROUTED),1,0)
+TILE_VIEW_PARASITICS ?= $(if $(TILE_ROUTED),extracted,placement)
 export TILE_LEF = $(TILE_VIEWS)/bpi_tile.lef
 export TILE_LIB = $(TILE_VIEWS)/bpi_tile_ss.lib
 

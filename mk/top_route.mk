@@ -52,7 +52,7 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(RAM_LEF) $(TILE_LEF) --reference-dir $(TOP_BUILD)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TILE_BUILD)/6_final.gds
-	klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(TOP_CELL_GDS)" \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(TOP_CELL_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
