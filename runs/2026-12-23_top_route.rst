@@ -62,3 +62,39 @@ modes at SS and FF (hold at a tile's edge +21.2 ps at FF). Given a netlist
 without the tile's module it stopped, as it should::
 
     Error: flat_timing.tcl, 35 g_tile[0].u_tile is linked as a leaf cell, not as the tile's netlist
+
+top-route-7
+-----------
+
+``top-route-7`` rebuilt the top on the tile of run
+``2026-12-23_tile_route_3`` (the tile's own settings) and the new supply
+grid (``runs/2026-12-23_top_ir.rst``). Its first sign-off run failed one
+item, which the run before had passed::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_penable
+
+The new top netlist gave setup repair at placement a reason to take out
+the buffer of ``apb_penable`` (649 buffers were removed in that step), and
+an AND gate of the APB block was then hung on the pin. The placement step
+now holds each net between a pin and its port buffer, and the rebuilt top
+passes. The whole sign-off run then gave SIGNOFF PASS:
+
+==========================  ==============  ==============
+Figure                      top-route-6     top-route-7
+==========================  ==============  ==============
+Setup, worst corner         +74.9 ps (SS)   +102.4 ps (SS)
+Hold, worst corner          +8.9 ps (FF)    +6.7 ps (FF)
+Static drop, worst rail     2.82% (VSS)     0.96% (VDD)
+Cells, placed               43,357          41,845
+Mean clock arrival, SS      439 ps          530 ps
+drc                         (not run)       pass, 1,751 s
+==========================  ==============  ==============
+
+The core clock's tree is about 90 ps later than in ``top-route-6``: the
+tree builder took a shallower tree with fewer buffers (417 against 492)
+and longer runs between them, and the tiles' pins are tapped 142 to 161
+ps ahead of the top's registers. Sign-off's clocks check passes, and the
+port budgets count from the mean arrival, so the later tree costs no
+slack. The SRAMs draw their Liberty power (2.56 mW) in the analysis as
+well as the specification's 1.5 mW, so their share of the drop is
+pessimistic.

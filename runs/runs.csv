@@ -17,3 +17,9 @@ top-route-1,garfish_bpi,route,-197.8,-3900.6,8.2,3365,678,,,,global-route slack;
 top-route-2,garfish_bpi,route,-9.2,-43.7,5.4,611,0,,,,rows south of the tiles blocked; 12442 crosstalk buffers at global route
 top-route-3,garfish_bpi,route,57.6,0,6.4,881,0,,,,crosstalk repair off; core_clk slack at global route
 top-route-6,garfish_bpi,final,82.3,0,9.6,1012,0,5699,75.5,43357,extracted; sign-off timing setup 74.9 ps hold 8.9 ps; ir VSS 2.82% fails
+2026-12-23_tile_route_3,bpi_tile,place,117.6,0,28.8,0,0,3305,62,23249,the tile's own settings: M5 for estimates; density 0.64; BUFx2 port buffers
+2026-12-23_tile_route_3,bpi_tile,cts,81.8,0,10.0,,,3471,65,,SS setup and the worse hold of SS and FF
+2026-12-23_tile_route_3,bpi_tile,route,27.6,0,9.5,11122,0,3501,65,,global routes after repair; overflow against the 25% of tracks held back
+2026-12-23_tile_route_3,bpi_tile,final,38.8,0,9.0,,0,3501,65,25239,extracted; sign-off passes with setup 52.5 ps and hold 8.5 ps (FF)
+top-route-7,garfish_bpi,place,42.4,0,10.2,,,,,,new grid (bumps over M8); port nets held; tile of run 2026-12-23_tile_route_3
+top-route-7,garfish_bpi,final,105.9,0,7.2,2682,0,6182,76,41845,extracted; sign-off passes with setup 102.4 ps and hold 6.7 ps (FF); ir 0.96%

@@ -23,6 +23,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "bpi_tile"
+gds = "build/bpi_tile/6_final.gds"
 lef = "$tile_views/bpi_tile.lef"
 lib = { slow = "$tile_views/bpi_tile_ss.lib", typical = "$tile_views/bpi_tile_tt.lib", fast = "$tile_views/bpi_tile_ff.lib" }
 
