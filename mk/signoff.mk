@@ -35,17 +35,24 @@ signoff:
 # Views for chip integration: GDS, LEF, Liberty by corner, netlist, SPEF
 # and SDC of each level, from the builds that make signoff leaves.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_FILES = $(TILE_BUILD)/6_final.gds $(TILE_LEF) $(TILE_VIEWS)/bpi_tile_ss.lib \
-  $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib $(TILE_BUILD)/6_final.v \
-  $(TILE_BUILD)/6_final.spef $(TILE_SDC) constraints/bpi_tile_shift.sdc \
-  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
-  $(TOP_SDC) constraints/garfish_bpi_shift.sdc \
-  $(TOP_VIEW_FILES)
+
+# Each file is copied under a name of its own level: SOURCE:NAME
+HANDOFF_FILES = $(TILE_BUILD)/6_final.gds:bpi_tile.gds $(TILE_BUILD)/6_final.v:bpi_tile.v \
+  $(TILE_BUILD)/6_final.spef:bpi_tile.spef $(TILE_LEF):bpi_tile.lef \
+  $(foreach corner,ss tt ff,$(TILE_VIEWS)/bpi_tile_$(corner).lib:bpi_tile_$(corner).lib) \
+  $(TILE_SDC):bpi_tile.sdc constraints/bpi_tile_shift.sdc:bpi_tile_shift.sdc \
+  $(TOP_BUILD)/6_final.gds:garfish_bpi.gds $(TOP_BUILD)/6_final.v:garfish_bpi.v \
+  $(TOP_BUILD)/6_final.spef:garfish_bpi.spef $(TOP_VIEWS)/garfish_bpi.lef:garfish_bpi.lef \
+  $(foreach corner,ss tt ff,$(TOP_VIEWS)/garfish_bpi_$(corner).lib:garfish_bpi_$(corner).lib) \
+  $(TOP_SDC):garfish_bpi.sdc constraints/garfish_bpi_shift.sdc:garfish_bpi_shift.sdc
 
 handoff:
 	$(MAKE) --no-print-directory gds-tile tile-views gds-top top-views $(SIGNOFF_VARIABLES)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for file in $(HANDOFF_FILES); do \
+	for pair in $(HANDOFF_FILES); do \
+	  file=$${pair%%:*}; \
 	  test -f $$file || { echo "handoff: $$file is not built"; exit 1; }; \
-	  cp $$file $(HANDOFF)/; \
+	  cp $$file $(HANDOFF)/$${pair##*:}; \
 	done
+	ls -l $(HANDOFF)
