@@ -71,7 +71,8 @@ run that covers it. Bench runs are named by their plusargs
        nets.
      - medium
      - The top clocks each tile's pin early by the tile's insertion delay.
-     - Flat timing at the fast corner (after clock tree; not run yet).
+     - ``make flat-timing`` at FF: hold +28.7 ps on paths across a tile's
+       edge, +7.2 ps between registers (``top-route-7``).
    * - DR-8
      - Rows in the 10 um channels get no taps from the stock tap insertion.
      - medium
@@ -83,7 +84,8 @@ run that covers it. Bench runs are named by their plusargs
      - medium
      - 10% derate on the SRAM instances, room for hold buffers in the
        access channels, SRAM-based figures marked as estimates.
-     - Early sign-off (SDC derates); sign-off timing (not run yet).
+     - Early sign-off (SDC derates); the top's sign-off timing, which
+       passes on ``top-route-7``.
    * - DR-10
      - A beat counter loses the fill framing after a core reset in mid-fill.
      - medium

@@ -14,7 +14,7 @@ Target              Runs                                        Time
 ==================  ==========================================  =================
 ``make scan-tile``  chain check and shift bench on the tile's   about 50 s
                     placed netlist
-``make scan-top``   the same on the top's placed netlist, with  not run yet
+``make scan-top``   the same on the top's placed netlist, with  about 6 min
                     the tile's netlist in every tile instance
 ``make xreset``     reset bench on the RTL of the whole top,    under 1 s
                     twice
@@ -94,55 +94,23 @@ Resets in traffic and either reset alone are left to the testbench.
 Results
 -------
 
-On the tile's placed netlist and the current RTL:
+``make signoff`` runs both scan benches on the final (routed) netlists.
+On the builds of runs ``2026-12-23_tile_route_3`` and ``top-route-7``:
 
 ==================  ===================================================  ========
 Run                 Result                                               Time
 ==================  ===================================================  ========
-``scan-tile``       2,662 scan flops in the netlist and in the list,     48 s
+``scan-tile``       2,662 scan flops in the netlist and in the list,     43 s
                     chains of 665, 666, 665 and 666 flops, every link
                     found. ``SCAN PASS 4 chains, longest 666, 3694
                     bits compared`` in both simulators.
+``scan-top``        11 chains, the tiles' chains strung through the      6 min
+                    tiles of each half, longest 5,328 flops.
+                    ``SCAN PASS 11 chains, longest 5328, 72740 bits
+                    compared`` in both simulators.
 ``xreset``, idle    ``RESET PASS 2973 checks, inputs idle``              0.2 s
 ``xreset``, X       ``RESET PASS 2973 checks, inputs X``                 (both)
 ==================  ===================================================  ========
 
-Verilator's build takes about 40 s of the ``scan-tile`` run, and the
-Liberty models about 5 s.
-
-``scan-top`` ends with ``SCAN FAIL build/garfish_bpi/3_place.v is not
-built`` until the top has been placed. Its path through the tiles was run
-on a hand-written top of four tile instances holding the placed tile
-netlist, with six flops of its own in chains 8 to 10, one link through an
-inverter pair and one through an ``assign``. Both simulators passed it
-(21,477 bits compared, 88 s), but the real top's netlist is still
-unchecked.
-
-Failing inputs
---------------
-
-Each check was run once on a bad input, and failed:
-
-==============================  ===============================================
-Bad input                       Outcome
-==============================  ===============================================
-Chain list with one flop of     ``scan-tile`` stops in the list check, which
-chain 1 taken out (bit 26 of    names the flop as in the netlist and in no
-register 14), its header set    chain and counts 2,662 scan flops in the
-to 665                          netlist against 2,661 in the list. The link
-                                trace finds the next flop of chain 1 fed from
-                                the one taken out.
-Tile netlist in which one       The link trace names the flop and reports it
-flop's SI is moved to the SI    fed from ``_0346_``, not from ``_0218_``.
-net of the flop before it, so   Before the trace was added, the same netlist
-chain 2 skips a flop            went through both simulators, and both failed
-                                with 442 of 3,694 bits wrong, from cycle 728
-                                of chain 2 on.
-Job queue whose ``count``       ``xreset`` fails in the idle run, where
-lacks its reset                 ``job_ready`` is X from core edge 478, once
-                                ENABLE is set (231 of 2,973 checks).
-==============================  ===============================================
-
-With that queue and ENABLE left at 0, every output stayed known for the
-whole run, so the ENABLE write is what makes the check reach the queue's
-state.
+Verilator's build takes most of each scan run: about 40 s on the tile and
+5 minutes on the top.
