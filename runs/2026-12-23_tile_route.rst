@@ -50,8 +50,41 @@ stress run was added to the tile's design description. Run ``_2`` then
 gave ``SIGNOFF PASS``, with ``record`` passing against the figures that it
 had written.
 
-Unchecked: the tile's placement ran with the top's values of
+The tile's placement in these runs used the top's values of
 ``MAX_ROUTING_LAYER`` (M7), ``PLACE_DENSITY`` (0.60) and ``PORT_BUFFER``
-(BUFx4), because the top's settings are read after the tile's. The
-routing steps set M5 again, but the placement was not redone with the
-tile's own values.
+(BUFx4), because the top's settings were read after the tile's. The
+routing steps set M5 again.
+
+Run _3: the tile's own settings
+-------------------------------
+
+The settings are now shell files, one for each level and one that both
+share, which the shell of a stage reads just before the tool starts, so
+each level's values reach only its own stages. Run
+``2026-12-23_tile_route_3`` rebuilt the tile from synthesis with its own
+values (M5, 0.64, BUFx2). Synthesis gave the same 21,227 cells.
+
+=============================  ===============  ===============
+Figure                         Run _2           Run _3
+=============================  ===============  ===============
+Placement, SS setup / hold     +116.2 / +28.6   +117.6 / +28.8
+Global route, SS setup         +43.4            +27.6
+Flow, SS setup / hold          +55.9 / +26.1    +38.8 / +24.1
+Flow, FF setup / hold          +215.4 / +8.5    +227.4 / +9.0
+Sign-off setup (SS)            +72.6 ps         +52.5 ps
+Sign-off hold (FF)             +7.8 ps          +8.5 ps
+Insertion delay, SS            205 ps           182 ps
+Power at the workload          3.40 mW          3.37 mW
+Supply drop                    0.28%            0.19%
+=============================  ===============  ===============
+
+The lower density and the higher layer for wire estimates of run _2 left
+20 ps more setup slack at sign-off; run _3 still meets with 52.5 ps, and
+we keep the tile's own values. The sign-off run ends::
+
+    PASS  drc          3 of 3 items passed, 437 s
+    PASS  ir           2 of 2 items passed, 480 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bpi_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The run was recorded (``--record``) in ``runs/signoff.csv``.
