@@ -1,15 +1,38 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` ran in a fresh clone of commit 6426cec with an empty
-build folder (6 threads for the layout steps and for the sign-off command).
-The tile was synthesized, placed, routed and streamed again, and its
-sign-off run gave::
+``make signoff`` ran in a fresh clone of commit 7547118 with an empty
+build folder, eight threads for the layout's later stages and for the
+sign-off command. It rebuilt both levels from the sources to GDS, wrote
+the views of both levels, ran the sign-off command on each and the
+project's own checks, and took 57 minutes. Its summary::
 
-    PASS  record       19 of 19 items passed, 0 s
+    pass  gds-tile
+    pass  signoff-tile
+    pass  tile-views
+    pass  gds-top
+    pass  top-views
+    pass  signoff-top
+    pass  flat-timing
+    pass  scan-tile
+    pass  scan-top
+    pass  xreset
+    pass  check-floorplan
     SIGNOFF PASS bpi_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS garfish_bpi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The routed tile's views, the top's layout and the top's GDS followed. The
-top's sign-off run was still in its checks when the session's time ran
-out, so its verdict, flat timing and the own checks of this run were not
-seen. The top's figures in the README come from run ``top-route-6``.
+Both ``record`` checks passed against ``runs/signoff.csv`` (19 items on
+the tile, 21 on the top), so the clean build reproduced the recorded
+runs, and the top's ``levels`` check found the tile's run passing on the
+same GDS and RTL. The routed DEFs and the tile's views were byte for byte
+those of the working builds of runs ``2026-12-23_tile_route_3`` and
+``top-route-7``. The longest checks were the top's drc (2,084 s) and
+mutants (1,880 s).
+
+``lock`` reads as not applicable in a clone outside the project's own
+folder, since the copies that it compares with are not found there. It
+passes in the working tree's runs.
+
+An earlier run of ``make signoff`` on commit 6426cec rebuilt the tile to
+SIGNOFF PASS and the top to GDS and was stopped during the top's
+sign-off step; the top then still failed ir.
