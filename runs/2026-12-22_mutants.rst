@@ -42,3 +42,38 @@ build and none fails, for these reasons:
 
 The check is part of ``make ci`` and took 796 s with six cores in the
 clean-checkout run of this landing.
+
+Tile survivors
+--------------
+
+The tile's mutant check runs the same bench, through the top, and in the
+clean-checkout ``make signoff`` run of 7547118 it caught 26 of 30 mutants
+and 16 of 20 control mutants (bars 85% and 70%). Eight survive, and none
+of them can be shown at the ports:
+
+* the read table's default row, for steps 128 to 255, with pipe 0's
+  ``negate_addend`` set: only steps 128 to 134 occur, their issue bit is
+  0, and ``negate_addend`` is captured only on an issue;
+* the divide unit's rounding with ``least | below`` stuck at 1: it differs
+  only on an exact tie, which no quotient or square root of binary32
+  operands gives while the result is normal, and subnormal results are
+  flushed;
+* bit 54 of ``total_plus_one`` stuck at 0 on the FMA adder's branch for a
+  positive difference: there the magnitude is at most the product term,
+  which is below 2^49, so bits 49 and up are always 0. A Yosys ``sat``
+  miter of the adder against the mutant over all operands and controls
+  finds no difference, and the same miter finds one when bit 48 is
+  forced instead. The twelve bench runs reach this branch 82,828 times;
+* ``stage1_valid`` of pipe 0 stuck at 1, the reset term of pipe 1's first
+  stage gate and of a register-file entry's gate removed, the tile's root
+  gate always open: power only, since the register file takes a pipe's
+  result only in the write cycle that the schedule gives, and every flop
+  behind these gates is loaded before it is read;
+* the divide unit's ``force_zero`` loaded in the wrong phase: the
+  operands are held for the whole operation, and the value is read only
+  in its last cycle.
+
+The first three were checked by hand: each mutation was applied to a copy
+of the RTL and the twelve bench runs, the tile's unit benches and, for the
+adder, the FMA unit bench with 180,000 more vectors aimed at that branch
+all passed on it.
