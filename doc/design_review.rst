@@ -150,8 +150,8 @@ run that covers it. Bench runs are named by their plusargs
      - high
      - The top's IR run gives every tile instance the power of the tile's
        own run under the workload, drawn at its M5 straps.
-     - The top's sign-off ir check, with each tile at its own run's
-       3.4 mW (``runs/2026-12-23_top_ir.rst``).
+     - The top's sign-off ir check, which counts each tile with the power
+       of the tile's own sign-off run (``runs/2026-12-23_top_ir.rst``).
    * - R-5
      - Both roots valid with the same rounded t: "smaller t" picks neither.
      - medium

@@ -59,5 +59,9 @@ VSS        0.80%        0.57 mV      2.0%
 =========  ===========  ===========  ===============
 
 With the tile's own 0.19% the two levels add to at most 1.15%, against
-3%. The analysis counts 1.5 mW for each SRAM and the tile's power as the
+3%. The tile's power was first given to the configuration by hand (3.4
+mW, the tile's 3.37 mW rounded up). Now that the configuration names the
+tile's GDS, the sign-off command takes each copy's power from the tile's
+own run (``each bpi_tile counts with the 3.374 mW of its own run``), and a
+power and ir run on the same layout reads the same 0.96% and 0.80%. The analysis counts 1.5 mW for each SRAM and the tile's power as the
 tile's run gives it, so these drops are estimates.

@@ -29,7 +29,7 @@ garfish_bpi,exceptions,14
 garfish_bpi,hold_slack_ns,0.00667
 garfish_bpi,max_delays_ns,1.111
 garfish_bpi,period_ns,1.111
-garfish_bpi,power_mw,82.8242
+garfish_bpi,power_mw,82.401
 garfish_bpi,setup_slack_ns,0.102373
 garfish_bpi,synth_cells,11059
 garfish_bpi,tile_job_interval_cycles,140.96

@@ -28,9 +28,8 @@ lef = "$tile_views/bpi_tile.lef"
 lib = { slow = "$tile_views/bpi_tile_ss.lib", typical = "$tile_views/bpi_tile_tt.lib", fast = "$tile_views/bpi_tile_ff.lib" }
 
 # Feed points at the bumps in signoff/garfish_bpi.bumps.toml. Each tile
-# draws the power of the tile's own sign-off run (3.37 mW), rounded up.
+# counts with the power of its own sign-off run.
 [power]
-macro_mw.bpi_tile = 3.4
 
 # Asynchronous inputs
 [[crossing]]
