@@ -1,7 +1,7 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` ran in a fresh clone of commit 7547118 with an empty
+``make signoff`` ran in a fresh clone of commit 91d3bdd with an empty
 build folder, eight threads for the layout's later stages and for the
 sign-off command. It rebuilt both levels from the sources to GDS, wrote
 the views of both levels, ran the sign-off command on each and the
@@ -24,10 +24,12 @@ project's own checks, and took 57 minutes. Its summary::
 Both ``record`` checks passed against ``runs/signoff.csv`` (19 items on
 the tile, 21 on the top), so the clean build reproduced the recorded
 runs, and the top's ``levels`` check found the tile's run passing on the
-same GDS and RTL. The routed DEFs and the tile's views were byte for byte
-those of the working builds of runs ``2026-12-23_tile_route_3`` and
-``top-route-7``. The longest checks were the top's drc (2,084 s) and
-mutants (1,880 s).
+same GDS and RTL and counted each tile copy with that run's 3.374 mW.
+The routed DEFs and the tile's views were byte for byte those of the
+working builds of runs ``2026-12-23_tile_route_3`` and ``top-route-7``.
+The longest checks were the top's drc (2,113 s) and mutants (1,954 s).
+The same run on commit 7547118, before the top took the tile's power from
+the tile's run, had given the same verdicts.
 
 ``lock`` reads as not applicable in a clone outside the project's own
 folder, since the copies that it compares with are not found there. It
