@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.033]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline frozen at RTL freeze: 49.68 x 115.02 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5714.2

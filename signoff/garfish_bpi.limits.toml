@@ -79,3 +79,8 @@ max = 161.6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 176
+
+# Outline frozen at RTL freeze: 1038.96 x 129.87 um, 8:1, tiles at 58%
+[[goal]]
+figure = "die_area_um2"
+max = 134930
