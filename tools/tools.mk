@@ -46,3 +46,6 @@ endef
 
 # Tool settings sourced by the top's routing stage
 TOP_ROUTE_HOOK = tools/hooks/top_route.tcl
+
+# Tool command that holds the top's clock trunk to its layers
+TOP_TRUNK_HOOK = tools/hooks/clock_trunk.tcl
