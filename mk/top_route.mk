@@ -5,8 +5,10 @@ TOP_SIGNOFF_THREADS ?= 8
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 # The tool folder may name a script of the tool's own settings for routing.
 TOP_ROUTE_HOOK ?=
+# and one that holds the clock trunk's nets to their layers
+TOP_TRUNK_HOOK ?=
 TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
-  TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib
+  TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib TRUNK_HOOK=$(TOP_TRUNK_HOOK)
 
 .PHONY: cts-top route-top gds-top top-views signoff-top flat-timing
 
@@ -17,7 +19,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.def
 $(eval $(call stamp,top_placed,$(TOP_BUILD)/3_place.odb))
 $(eval $(call stamp,top_cts,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call stamp,top_routed,$(TOP_BUILD)/5_route.odb))
-$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib))
+$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib $(TOP_ROUTE_HOOK) $(TOP_TRUNK_HOOK)))
 
 TOP_ROUTE_STAGES = $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_final.def
 $(TOP_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)

@@ -50,51 +50,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Strips south of the tiles
-# Between a tile and the south edge lie six rows under the tile's own
-# M1 to M5, so wires from cells there can leave only sideways or on M6.
-# The router left nearly all its violations in these strips, so their
-# cells go to the channels before the tree is built. The blockages leave
-# out the taps, which stay for the cells in the channels' part of the same
-# rows.
-set taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $env(TAP_CELL)} {
-    lappend taps [$inst getBBox]
-  }
-}
-foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] ne "bpi_tile"} {
-    continue
-  }
-  set strip [$tile getBBox]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= [$strip yMin]} {
-      continue
-    }
-    set edges {}
-    foreach tap $taps {
-      if {[$tap yMin] == [$box yMin] && [$tap xMax] > [$strip xMin] && [$tap xMin] < [$strip xMax]} {
-        lappend edges [list [$tap xMin] [$tap xMax]]
-      }
-    }
-    set left [$strip xMin]
-    foreach edge [lsort -integer -index 0 $edges] {
-      lassign $edge tap_left tap_right
-      if {$tap_left > $left} {
-        odb::dbBlockage_create $block $left [$box yMin] $tap_left [$box yMax]
-      }
-      set left $tap_right
-    }
-    if {$left < [$strip xMax]} {
-      odb::dbBlockage_create $block $left [$box yMin] [$strip xMax] [$box yMax]
-    }
-  }
-}
-detailed_placement
-check_placement
-
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on the tiles' macro tree, clocked
 # well before the flops that drive their inputs, so they are taken off
@@ -107,12 +62,368 @@ foreach inst [$block getInsts] {
   }
 }
 
-# tree
-# The tiles stay on core_clk. The tree builder reads each tile's insertion
-# delay from its timing model and taps the tile's pin that much earlier
-# than the top's registers.
+# Core clock trunk
+# The core clock runs from the north-centre pin along a row of the north
+# margin, east and west, to a tap in every gap between the tiles, in the
+# centre region and in the APB strip. The taps of each half are paired
+# outward into a binary tree whose nodes sit midway between their
+# children, with repeaters at most TRUNK_PITCH apart and the same number of
+# stages on every branch of a level, so every tap sees nearly the same edge.
+# Each sink of core_clk, tile clock pins included, goes to the tap of its
+# gap, and the tree builder works only below the taps.
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set clock_net [[$block findBTerm core_clk] getNet]
+set trunk_master [$db findMaster $env(TRUNK_BUFFER)]
+set pitch [expr {round($env(TRUNK_PITCH) * $micron)}]
+
+# gaps between the tiles and the die's ends
+set spans {}
+set trunk_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bpi_tile"} {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+    set trunk_y [expr {max($trunk_y, [$box yMax])}]
+  }
+}
+set trunk_y [expr {($trunk_y + [$die yMax]) / 2}]
+set left [$die xMin]
+set gaps {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span tile_left tile_right
+  if {$tile_left > $left} {
+    lappend gaps [list $left $tile_left]
+  }
+  set left $tile_right
+}
+if {$left < [$die xMax]} {
+  lappend gaps [list $left [$die xMax]]
+}
+
+# sinks by gap
+set sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    error "core_clk has a driver inside the block: [[$iterm getInst] getName]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set best -1
+  foreach gap $gaps index [lsearch -all $gaps *] {
+    lassign $gap gap_left gap_right
+    set distance [expr {$x < $gap_left ? $gap_left - $x : ($x > $gap_right ? $x - $gap_right : 0)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  dict lappend sinks $best [list $iterm $x $y]
+}
+
+# A tap sits at its sinks' centroid, kept inside the gap, and at the
+# height of the tile pin where the gap holds one.
+set port_x [lindex [[[$block findBTerm core_clk] getBBox] xCenter] 0]
+set taps {}
+dict for {index members} $sinks {
+  lassign [lindex $gaps $index] gap_left gap_right
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set x [expr {min(max($sum_x / [llength $members], $gap_left), $gap_right)}]
+  set y [expr {$sum_y / [llength $members]}]
+  foreach member $members {
+    if {[[[[lindex $member 0] getInst] getMaster] isBlock]} {
+      set y [lindex $member 2]
+    }
+  }
+  lappend taps [list $index $x $y [expr {$port_x >= $gap_left && $port_x <= $gap_right}]]
+}
+set taps [lsort -integer -index 1 $taps]
+
+# Nodes are {x y children}. Taps of a half are paired from the centre
+# outward, and an odd one out gets a node of its own above it.
+proc pair_up {nodes} {
+  while {[llength $nodes] > 1} {
+    set parents {}
+    for {set index 0} {$index < [llength $nodes]} {incr index 2} {
+      set first [lindex $nodes $index]
+      if {$index + 1 < [llength $nodes]} {
+        set second [lindex $nodes [expr {$index + 1}]]
+        set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+        lappend parents [list $x $::trunk_y [list $first $second]]
+      } else {
+        lappend parents [list [lindex $first 0] $::trunk_y [list $first]]
+      }
+    }
+    set nodes $parents
+  }
+  return [lindex $nodes 0]
+}
+set west {}
+set east {}
+set centre ""
+foreach tap $taps {
+  lassign $tap index x y in_centre
+  set leaf [list $x $y {} $index]
+  if {$in_centre} {
+    set centre $leaf
+  } elseif {$x < $port_x} {
+    set west [linsert $west 0 $leaf]
+  } else {
+    lappend east $leaf
+  }
+}
+if {$centre eq "" || ![llength $west] || ![llength $east]} {
+  error "the trunk needs taps in the centre region and in both halves"
+}
+set halves [list [pair_up $west] [pair_up $east]]
+
+# Repeaters per level: the longest edge of the level sets the count for
+# every edge of that level.
+proc edge_length {parent child} {
+  return [expr {abs([lindex $parent 0] - [lindex $child 0]) + abs([lindex $parent 1] - [lindex $child 1])}]
+}
+proc level_lengths {node depth} {
+  set lengths {}
+  foreach child [lindex $node 2] {
+    lappend lengths [list $depth [edge_length $node $child]]
+    lappend lengths {*}[level_lengths $child [expr {$depth + 1}]]
+  }
+  return $lengths
+}
+set root [list $port_x $trunk_y $halves]
+set repeaters [dict create]
+foreach entry [level_lengths $root 0] {
+  lassign $entry depth length
+  set count [expr {max(0, ($length + $pitch - 1) / $pitch - 1)}]
+  if {![dict exists $repeaters $depth] || $count > [dict get $repeaters $depth]} {
+    dict set repeaters $depth $count
+  }
+}
+
+set trunk_cells {}
+set trunk_nets {}
+proc trunk_cell {name x y input} {
+  set cell [odb::dbInst_create $::block $::trunk_master $name]
+  set net [odb::dbNet_create $::block ${name}_clk]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $net
+  set width [$::trunk_master getWidth]
+  $cell setLocation [expr {$x - $width / 2}] $y
+  $cell setPlacementStatus PLACED
+  lappend ::trunk_cells $cell
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# An edge of n repeaters runs along the trunk row first, then down the gap.
+proc trunk_edge {name parent child count input} {
+  set length [edge_length $parent $child]
+  set along [expr {abs([lindex $parent 0] - [lindex $child 0])}]
+  set direction [expr {[lindex $child 0] >= [lindex $parent 0] ? 1 : -1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set way [expr {$length * $step / ($count + 1)}]
+    if {$way <= $along} {
+      set x [expr {[lindex $parent 0] + $direction * $way}]
+      set y [lindex $parent 1]
+    } else {
+      set x [lindex $child 0]
+      set y [expr {[lindex $parent 1] + ([lindex $child 1] < [lindex $parent 1] ? -1 : 1) * ($way - $along)}]
+    }
+    set input [trunk_cell ${name}_repeater$step $x $y $input]
+  }
+  return $input
+}
+
+set tap_nets [dict create]
+proc build_node {name node depth input} {
+  if {[llength [lindex $node 2]] == 0} {
+    set net [trunk_cell clktap_[lindex $node 3] [lindex $node 0] [lindex $node 1] $input]
+    dict set ::tap_nets [lindex $node 3] $net
+    return
+  }
+  set output [trunk_cell $name [lindex $node 0] [lindex $node 1] $input]
+  foreach child [lindex $node 2] side {0 1} {
+    if {$child eq ""} {
+      continue
+    }
+    set count [dict get $::repeaters $depth]
+    set child_input [trunk_edge ${name}_$side $node $child $count $output]
+    build_node ${name}_$side $child [expr {$depth + 1}] $child_input
+  }
+}
+set root_net [trunk_cell clktrunk [lindex $root 0] $trunk_y $clock_net]
+foreach half $halves side {west east} {
+  set count [dict get $repeaters 0]
+  build_node clktrunk_$side $half 1 [trunk_edge clktrunk_$side $root $half $count $root_net]
+}
+
+# The centre tap has no long wires, so it gets two stages fewer than a
+# branch of the halves, and the delay matching below brings it to the same
+# edge.
+set stages [expr {[llength [dict keys $repeaters]]}]
+dict for {depth count} $repeaters {
+  incr stages $count
+}
+set input $root_net
+set spacing [expr {round(2.0 * $micron)}]
+for {set step 1} {$step < $stages - 2} {incr step} {
+  set input [trunk_cell clktrunk_centre_stage$step [expr {$port_x + $step * $spacing}] $trunk_y $input]
+}
+build_node clktrunk_centre $centre 0 $input
+
+# sinks onto their taps
+dict for {index members} $sinks {
+  set net [dict get $tap_nets $index]
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts [format "trunk: %d cells, %d taps, %d stages from the pin to a tap, row at %.2f um" \
+  [llength $trunk_cells] [dict size $tap_nets] $stages [expr {double($trunk_y) / $micron}]]
+
+detailed_placement
+foreach cell $trunk_cells {
+  $cell setPlacementStatus FIRM
+}
+
+# The trunk's nets keep to their layers; the place-and-route tool's own
+# command for that comes from the tool folder.
+if {[info exists env(TRUNK_HOOK)] && $env(TRUNK_HOOK) ne ""} {
+  source $env(TRUNK_HOOK)
+}
+
+# tree below the taps
+# The trunk's own nets are held, so the tree builder works below the taps.
+# It reads each tile's insertion delay from its timing model and the time
+# behind the clock gates, and balances the registers of every tap against
+# them and against the trunk.
+foreach cell $trunk_cells {
+  $cell setDoNotTouch 1
+}
+foreach net [concat $clock_net $trunk_nets] {
+  if {$net ni [dict values $tap_nets]} {
+    $net setDoNotTouch 1
+  }
+}
 clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUFFER) \
   -max_skew $env(TOP_CLOCK_SKEW)
+
+# Delay matching
+# Most taps hold a tile pin, and the tree builder puts their registers the
+# tile's insertion delay behind the tap. A tap whose registers see the edge
+# earlier than the lower quartile of the taps, such as the centre's, which
+# is close to the pin, or the APB strip's, which has no tile, gets buffers
+# in front of it. Each round adds what the shortfall asks for, rounded
+# down, so the taps approach that target from below.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+proc tap_of {net} {
+  while {![dict exists $::tap_of_net [$net getName]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [dict get $::tap_of_net [$net getName]]
+}
+set tap_of_net [dict create]
+dict for {index net} $tap_nets {
+  dict set tap_of_net [$net getName] $index
+}
+proc tap_arrivals {} {
+  estimate_parasitics -placement
+  set times [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] ss] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      error "register [get_full_name $pin] is not in the database"
+    }
+    set tap [tap_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+    if {$tap ne ""} {
+      dict lappend times $tap $time
+    }
+  }
+  return [dict map {tap values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+proc tap_cell {tap} {
+  foreach iterm [[dict get $::tap_nets $tap] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+set pad_master [$db findMaster $env(TRUNK_PAD_BUFFER)]
+set pads 0
+set trunk_report [open $reports/4_trunk.txt w]
+puts $trunk_report "round tap registers_ps pads"
+for {set round 1} {$round <= $env(TRUNK_PAD_ROUNDS)} {incr round} {
+  set means [tap_arrivals]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {[llength $sorted] / 4}]]
+  set added 0
+  foreach tap [lsort -integer [dict keys $means]] {
+    set count [expr {int(([dict get $means $tap] < $target ? $target - [dict get $means $tap] : 0) / $env(TRUNK_PAD_DELAY))}]
+    puts $trunk_report [format "%d %d %.1f %d" $round $tap [dict get $means $tap] $count]
+    set cell [tap_cell $tap]
+    for {set step 0} {$step < $count} {incr step} {
+      set input [[$cell findITerm A] getNet]
+      $cell setDoNotTouch 0
+      $input setDoNotTouch 0
+      set pad [odb::dbInst_create $block $pad_master clktrunk_pad[incr pads]]
+      set net [odb::dbNet_create $block clktrunk_pad${pads}_clk]
+      $net setSigType CLOCK
+      [$cell findITerm A] disconnect
+      [$pad findITerm A] connect $input
+      [$pad findITerm Y] connect $net
+      [$cell findITerm A] connect $net
+      $pad setLocation {*}[$cell getLocation]
+      $pad setPlacementStatus PLACED
+      lappend trunk_cells $pad
+      lappend trunk_nets $net
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  foreach cell $trunk_cells {
+    $cell setPlacementStatus FIRM
+  }
+}
+set means [tap_arrivals]
+foreach tap [lsort -integer [dict keys $means]] {
+  puts $trunk_report [format "final %d %.1f 0" $tap [dict get $means $tap]]
+}
+close $trunk_report
+foreach object [concat $trunk_cells $trunk_nets] {
+  $object setDoNotTouch 1
+}
+puts "delay matching: $pads buffers"
 
 # Clock port that a register's clock net leads back to, through the tree's
 # buffers and inverters, or "" where a clock gate or another cell lies on
@@ -200,26 +511,49 @@ read_top_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tile offsets
-# A tile's pin should lead the top's registers by the tile's own insertion
-# delay, which its model gives as the clock tree path.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "no core_clk arrival at [get_full_name $pin]"
+# Tile leads
+# A tile's pin should lead the top's registers by the clock tree path of
+# the tile's model, so that the tile's own registers and the top's see
+# the same edge at SS. Where the tree builder put a pin further ahead, as
+# at the centre's large tree, buffers go in front of the pin.
+source flow/garfish_bpi/tile_leads.tcl
+set tile_libs [dict create ss $env(TILE_LIB) ff $env(TILE_FAST_LIB)]
+write_tile_leads $reports/4_tile_leads_before.txt $tile_libs
+set tile_pads 0
+set registers [mean_clock_arrival core_clk ss]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bpi_tile"} {
+    continue
   }
-  return [expr {($early + $late) / 2}]
-}
-set offsets [open $reports/4_tile_offsets.txt w]
-puts $offsets "corner tile pin_ps registers_ps lead_ps"
-foreach corner {ss ff} {
-  set registers [mean_clock_arrival core_clk $corner]
-  foreach pin [get_pins */core_clk] {
-    set arrival [clock_arrival $pin $corner]
-    puts $offsets [format "%s %s %.1f %.1f %.1f" $corner [get_full_name $pin] $arrival $registers [expr {$registers - $arrival}]]
+  set iterm [$inst findITerm core_clk]
+  set pin [get_pins [$inst getName]/core_clk]
+  set lead [expr {$registers - [clock_arrival $pin ss]}]
+  set excess [expr {$lead - [model_clock_path $env(TILE_LIB) [rising_slew $pin ss]]}]
+  set count [expr {int($excess / $env(TILE_PAD_DELAY))}]
+  lassign [$iterm getAvgXY] found x y
+  for {set step 0} {$step < $count} {incr step} {
+    set input [$iterm getNet]
+    set held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    set pad [odb::dbInst_create $block $pad_master clktile_pad[incr tile_pads]]
+    set net [odb::dbNet_create $block clktile_pad${tile_pads}_clk]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$pad findITerm A] connect $input
+    [$pad findITerm Y] connect $net
+    $iterm connect $net
+    $input setDoNotTouch $held
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    $pad setDoNotTouch 1
+    $net setDoNotTouch 1
   }
 }
-close $offsets
+if {$tile_pads} {
+  detailed_placement
+}
+puts "tile leads: $tile_pads buffers"
+write_tile_leads $reports/4_tile_leads.txt $tile_libs
 
 # repair
 foreach corner {ss ff} {

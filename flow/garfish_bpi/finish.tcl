@@ -65,3 +65,6 @@ foreach corner {ss ff} {
 }
 close $summary
 report_design_area >> $reports/6_summary.txt
+
+source flow/garfish_bpi/tile_leads.tcl
+write_tile_leads $reports/6_tile_leads.txt [dict create ss $env(TILE_LIB) ff $env(TILE_FAST_LIB)]

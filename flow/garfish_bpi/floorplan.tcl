@@ -163,6 +163,47 @@ foreach row [$block getRows] {
 }
 puts "taps: $taps in [llength [$block getRows]] rows"
 
+# Strips south of the tiles
+# Between a tile and the south edge lie a few rows under the tile's own
+# M1 to M5, so wires from cells there could leave only sideways or on M6.
+# Placement blockages keep these rows empty apart from their taps, which
+# stay for the cells in the channels' part of the same rows. The finish
+# step removes the blockages, and fill then joins the n-well of the strips
+# to the taps.
+set strip_rows 0
+dict for {index tile} $tiles {
+  set strip [$tile getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$strip yMin] || [$box xMax] <= [$strip xMin] || [$box xMin] >= [$strip xMax]} {
+      continue
+    }
+    set edges {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $tap_master} {
+        continue
+      }
+      set tap [$inst getBBox]
+      if {[$tap yMin] == [$box yMin] && [$tap xMax] > [$strip xMin] && [$tap xMin] < [$strip xMax]} {
+        lappend edges [list [$tap xMin] [$tap xMax]]
+      }
+    }
+    set left [$strip xMin]
+    foreach edge [lsort -integer -index 0 $edges] {
+      lassign $edge tap_left tap_right
+      if {$tap_left > $left} {
+        odb::dbBlockage_create $block $left [$box yMin] $tap_left [$box yMax]
+      }
+      set left [expr {max($left, $tap_right)}]
+    }
+    if {$left < [$strip xMax]} {
+      odb::dbBlockage_create $block $left [$box yMin] [$strip xMax] [$box yMax]
+    }
+    incr strip_rows
+  }
+}
+puts "rows south of the tiles blocked: $strip_rows"
+
 # Scan flops
 # The reset synchronizers stay plain flops.
 set scan_growth [scan_growth $env(SCAN_SKIP)]

@@ -34,6 +34,9 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
 if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) ne ""} {
   source $env(ROUTE_HOOK)
 }
+if {[info exists env(TRUNK_HOOK)] && $env(TRUNK_HOOK) ne ""} {
+  source $env(TRUNK_HOOK)
+}
 
 # global route
 set reports $env(RESULTS_DIR)/reports

@@ -36,3 +36,18 @@ PORT_BUFFER=BUFx4_ASAP7_75t_L
 
 # clock tree
 TOP_CLOCK_SKEW=40
+# The top's tree spans up to 500 um below a tap, so its buffers are SLVT.
+CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL'
+CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL
+# Trunk on M6 and M7, a repeater at most every TRUNK_PITCH um
+TRUNK_BUFFER=BUFx24_ASAP7_75t_SL
+TRUNK_PITCH=150
+TRUNK_LAYERS=M6-M7
+# Taps are matched with TRUNK_PAD_BUFFER, about TRUNK_PAD_DELAY ps each at
+# SS, in at most TRUNK_PAD_ROUNDS rounds. A pad in front of a tile's clock
+# pin drives the pin's large load and takes about TILE_PAD_DELAY ps once
+# routed.
+TRUNK_PAD_BUFFER=BUFx4_ASAP7_75t_L
+TRUNK_PAD_DELAY=22
+TRUNK_PAD_ROUNDS=3
+TILE_PAD_DELAY=35
