@@ -239,14 +239,73 @@ router's patches.
 
 The top reads the tile through its abstract and timing views
 (``make tile-views``). They are written from the placed tile until the
-routed one exists, and from the routed tile, with its clock tree and
-extracted wires, once it does. Each corner is written in a session of its
+routed one exists, and from the routed tile, with its clock tree and the
+parasitics that sign-off times, once it does. Each corner is written in a session of its
 own, since a session with several corners gives the fast view the slow
 clock-to-output. ``make top-views`` writes the top's own views the same
 way, on the tile's views of each corner, for integration.
 
 ``make signoff-tile`` runs the sign-off command on the tile, from the
 files under ``build/``.
+
+Hand-off
+--------
+
+``make handoff`` fills ``build/handoff`` with each level's views for
+integration and writes ``MANIFEST.tsv``, which gives every file's size,
+sha256, level, layout run and commit. It stops before copying anything if a
+view is missing.
+
+==========================  ===============================================
+File                        Contents
+==========================  ===============================================
+``LEVEL.gds``               the final layout
+``LEVEL.lef``               the abstract
+``LEVEL_ss.lib`` (tt, ff)   the timing model of each corner
+``LEVEL.v``                 the final netlist
+``LEVEL.spef``              the parasitics, for every corner
+``LEVEL_MODE_CORNER.sdc``   plain constraints of each mode (func, shift)
+                            and corner
+``LEVEL_scan_chains.txt``   each chain's ports, length, clock, polarity
+                            and flops in shift order
+==========================  ===============================================
+
+The parasitics are OpenROAD's extraction of the final DEF with the
+platform's cut resistances, which is what sign-off times. The router's own
+extraction reads about 8% more wire capacitance and puts the tile's setup
+9 ps lower. ASAP7 has one set of extraction rules, so one SPEF serves every
+corner.
+
+The constraints of the project count port budgets from the registers' mean
+clock arrival through a helper of the sign-off command, which an integrator
+does not have. The plain SDC is written from the final layout in a session
+of one corner, as sign-off reads the constraints, and each delay becomes a
+number against the clock port. For example the tile's spine inputs have a
+budget of 400 ps, and at SS the register that stands for the mean sees the
+clock 199.4 ps late (164.0 ps early), so the SDC sets a maximum input delay
+of 599.4 ps and a minimum of 184.0 ps. An output delay is reduced by the
+arrival instead. The head of each file names the register and its arrival.
+We write one file per corner because no single register stays at the mean
+at every corner (2.2 ps off at SS on the tile) and because timers differ
+on which side of a reference pin's arrival they count from.
+
+``make sdc-check`` reads each SDC in a fresh OpenSTA session with only the
+final netlist, the kit's Liberty, the tile's and the SRAM's Liberty at the
+top, and the SPEF. It fails on any message while the SDC is read, and where
+the slack of an endpoint that a port starts or ends differs from the
+sign-off run's by more than 1 ps. In shift mode the kit's clock gates pass
+no clock in OpenSTA, because their test enable is held at 1 and a
+condition on the falling arc of ``CLK`` to ``GCLK`` then disables it.
+Sign-off drops that condition, and the timing sessions here read a copy of
+the sequential libraries without it (``build/liberty``). An integrator
+needs the same copy to time shift mode.
+
+``make model-check`` times each level's ports twice at SS and FF, routed
+and as its timing model, under the functional SDC with every port delay at
+zero, and fails where the model is off by more than 5 ps or 2% of the
+routed figure, whichever is larger. The scan chain lists are traced in the
+final databases through any buffer that repair put into a link, and the
+top's chains list the flops of every tile that they pass.
 
 Results
 -------

@@ -20,9 +20,12 @@ if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
 
+# A routed level is modelled on the parasitics that sign-off times, read
+# from the SPEF, since an extraction in this session reaches the timer only
+# through a SPEF, and without one the model saw no wire at all.
 source $env(PLATFORM_DIR)/setRC.tcl
 if {$env(VIEW_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
