@@ -280,6 +280,20 @@ for {set step 1} {$step < $stages - 2} {incr step} {
 }
 build_node clktrunk_centre $centre 0 $input
 
+# Channel taps: off the centre region and with a tile pin
+set channel_taps {}
+dict for {index members} $sinks {
+  if {$index == [lindex $centre 3]} {
+    continue
+  }
+  foreach member $members {
+    if {[[[[lindex $member 0] getInst] getMaster] isBlock]} {
+      lappend channel_taps $index
+      break
+    }
+  }
+}
+
 # sinks onto their taps
 dict for {index members} $sinks {
   set net [dict get $tap_nets $index]
@@ -320,12 +334,12 @@ clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUF
   -max_skew $env(TOP_CLOCK_SKEW)
 
 # Delay matching
-# Most taps hold a tile pin, and the tree builder puts their registers the
-# tile's insertion delay behind the tap. A tap whose registers see the edge
-# earlier than the lower quartile of the taps, such as the centre's, which
-# is close to the pin, or the APB strip's, which has no tile, gets buffers
-# in front of it. Each round adds what the shortfall asks for, rounded
-# down, so the taps approach that target from below.
+# The channel taps hold a tile pin each, and the tree builder puts their
+# registers the tile's insertion delay behind the tap, so the earliest of
+# them sets the edge. A tap whose registers see it earlier, such as the
+# centre's, which is close to the pin, or the APB strip's, which has no
+# tile, gets buffers in front of it. Each round adds what the shortfall
+# asks for, rounded down, so the taps approach the target from below.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 proc tap_of {net} {
@@ -382,8 +396,9 @@ set trunk_report [open $reports/4_trunk.txt w]
 puts $trunk_report "round tap registers_ps pads"
 for {set round 1} {$round <= $env(TRUNK_PAD_ROUNDS)} {incr round} {
   set means [tap_arrivals]
-  set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {[llength $sorted] / 4}]]
+  set target [tcl::mathfunc::min {*}[lmap tap $channel_taps {
+    expr {[dict exists $means $tap] ? [dict get $means $tap] : [continue]}
+  }]]
   set added 0
   foreach tap [lsort -integer [dict keys $means]] {
     set count [expr {int(([dict get $means $tap] < $target ? $target - [dict get $means $tap] : 0) / $env(TRUNK_PAD_DELAY))}]

@@ -41,7 +41,7 @@ CLOCK_BUFFERS='BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL'
 CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_SL
 # Trunk on M6 and M7, a repeater at most every TRUNK_PITCH um
 TRUNK_BUFFER=BUFx24_ASAP7_75t_SL
-TRUNK_PITCH=150
+TRUNK_PITCH=160
 TRUNK_LAYERS=M6-M7
 # Taps are matched with TRUNK_PAD_BUFFER, about TRUNK_PAD_DELAY ps each at
 # SS, in at most TRUNK_PAD_ROUNDS rounds. A pad in front of a tile's clock
