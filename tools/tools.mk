@@ -49,3 +49,5 @@ TOP_ROUTE_HOOK = tools/hooks/top_route.tcl
 
 # Tool command that holds the top's clock trunk to its layers
 TOP_TRUNK_HOOK = tools/hooks/clock_trunk.tcl
+# Coupling settings of the top's crosstalk estimate
+CROSSTALK_HOOK = tools/hooks/crosstalk.tcl
