@@ -51,6 +51,7 @@ help:
 	@echo "make test-tile-unit | test-top-unit | test-sequencer   unit testbenches"
 	@echo "make bench-sim        the top-level bench in the four-state simulator"
 	@echo "make signoff          both levels to GDS, sign-off and the own checks"
+	@echo "make crosstalk-top    crosstalk estimate of the routed top at SS and FF"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "make ci               what CI runs"
 	@echo "Variables: BUILD (build folder), TILE_RTL (source list)"

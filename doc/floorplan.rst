@@ -319,3 +319,35 @@ shift      FF             +695.7        +8.5              +21.2
 The worst setup path lies inside the tiles' divide units, and the worst
 hold at FF is the tile's own. The spine's hold into and out of the tiles,
 which the early taps are for, holds 21 ps at FF.
+
+Crosstalk estimate
+------------------
+
+The sign-off command does not analyse crosstalk, so ``make crosstalk-top``
+estimates it on the routed and extracted top (``scripts/crosstalk.tcl``),
+one session for each of SS and FF. The place-and-route tool times the top
+twice from the extracted coupling capacitances. With coupling off it
+counts them as capacitance to ground, as the layout steps and sign-off do.
+With coupling on
+it also slows or speeds up each net by the neighbours whose timing windows
+meet its own. The tool's own settings for the two readings stand in the
+tool folder. Nothing is repaired and the database is not written.
+
+The script reads three groups of nets:
+
+- spine: the outputs of ``g_half*.u_spine.*`` and the repeater chains
+  behind them, up to the tiles' pins and the next registers
+- result: the tiles' ``result_*`` outputs, the outputs of the collectors
+  and the arbiter with their repeater chains, and the ``res_*`` ports
+- all: every net of the top
+
+For each group it reports the worst setup and hold slack of the paths
+through the group with coupling off and on, the largest change in arrival
+of the worst path to an endpoint, and the largest change in a net's stage
+(the driver's cell arc and its wire to the slowest load). Every net's
+change goes to ``ss.nets.txt`` and ``ff.nets.txt``, the couplings of the
+nets that change most to ``ss.couplings.txt`` and ``ff.couplings.txt``,
+all in ``build/garfish_bpi/crosstalk``. The script stops on a missing
+input, on a loaded driver without parasitics, and where the off reading
+differs from the tool's plain timing by more than 0.01 ps. The figures of
+``top-route-7`` are in the run record Top crosstalk estimate.

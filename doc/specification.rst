@@ -688,6 +688,25 @@ a small fraction of its real load. The top is fed at 16 um bumps over its
 M9 straps, each rail's bumps on a 50 um grid, as the floorplan
 description places them.
 
+Sign-off
+--------
+
+Each level is judged by the sign-off command against the limits of this
+specification. Its timing counts coupling capacitance as capacitance to
+ground, and none of its checks analyses crosstalk, so crosstalk is
+unchecked at both levels. The top is the more exposed level. The job spine
+and the result buses run up to 450 um on M6 over the tiles, and the
+router's crosstalk repair is turned off there because it added more than
+12,000 buffers and overflowed global routing.
+
+The place-and-route tool's estimate on the routed top of ``top-route-7``
+counts the neighbours whose timing windows meet a net's own. It takes
+setup at SS from +105.9 to +22.8 ps and hold at FF from +7.2 to -2.7 ps
+(two SRAM write-data pins fed by the fill port). With the tool's further
+sign-off factors, which have no basis in the wires, it gives -99.2 ps and
+-13.1 ps. Noise on quiet nets, crosstalk on the clock trees and crosstalk
+inside the tile are not estimated.
+
 RTL freeze
 ----------
 

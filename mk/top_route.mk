@@ -3,14 +3,16 @@
 TOP_FAST_LIBS = $(call CORNER_LIBS,FF)
 TOP_SIGNOFF_THREADS ?= 8
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
-# The tool folder may name a script of the tool's own settings for routing.
+# The tool folder may name a script of the tool's own settings for routing
+# and one that holds the clock trunk's nets to their layers, and must name
+# one for the crosstalk estimate.
 TOP_ROUTE_HOOK ?=
-# and one that holds the clock trunk's nets to their layers
 TOP_TRUNK_HOOK ?=
+CROSSTALK_HOOK ?=
 TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
   TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib TRUNK_HOOK=$(TOP_TRUNK_HOOK)
 
-.PHONY: cts-top route-top gds-top top-views signoff-top flat-timing
+.PHONY: cts-top route-top gds-top top-views signoff-top flat-timing crosstalk-top
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.def
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.def
@@ -108,3 +110,21 @@ $(FLAT_REPORTS)/%.summary.txt: FORCE
 	  FLAT_LIBS="$(call CORNER_LIBS,$(call UPPER,$(word 2,$(subst _, ,$*))))" \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_REPORTS=$(FLAT_REPORTS))
+
+# Crosstalk estimate: the routed top timed with the coupling to switching
+# neighbours counted and not counted, one session for each corner. Nothing
+# is repaired and the database is not written back.
+CROSSTALK_REPORTS ?= $(TOP_BUILD)/crosstalk
+CROSSTALK_CORNERS = ss ff
+CROSSTALK_DB ?= $(TOP_BUILD)/6_final.odb
+CROSSTALK_SPEF ?= $(TOP_BUILD)/6_final.spef
+
+crosstalk-top: $(addprefix $(CROSSTALK_REPORTS)/,$(addsuffix .summary.txt,$(CROSSTALK_CORNERS)))
+	cat $^
+
+$(CROSSTALK_REPORTS)/%.summary.txt: FORCE
+	$(call place_and_route,scripts/crosstalk.tcl,$(CROSSTALK_REPORTS)/$*.log,\
+	  CROSSTALK_CORNER=$* CROSSTALK_LIBS="$(call CORNER_LIBS,$(call UPPER,$*))" \
+	  CROSSTALK_TILE_LIB=$(TILE_VIEWS)/bpi_tile_$*.lib CROSSTALK_DB=$(CROSSTALK_DB) \
+	  CROSSTALK_SPEF=$(CROSSTALK_SPEF) CROSSTALK_SDC=$(TOP_SDC) CROSSTALK_HOOK=$(CROSSTALK_HOOK) \
+	  CROSSTALK_REPORTS=$(CROSSTALK_REPORTS))
