@@ -53,6 +53,7 @@ help:
 	@echo "make signoff          both levels to GDS, sign-off and the own checks"
 	@echo "make crosstalk-top    crosstalk estimate of the routed top at SS and FF"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "make pin-map | clock-arrivals   pin map and clock arrivals of the routed levels"
 	@echo "make ci               what CI runs"
 	@echo "Variables: BUILD (build folder), TILE_RTL (source list)"
 
