@@ -128,3 +128,15 @@ $(CROSSTALK_REPORTS)/%.summary.txt: FORCE
 	  CROSSTALK_TILE_LIB=$(TILE_VIEWS)/bpi_tile_$*.lib CROSSTALK_DB=$(CROSSTALK_DB) \
 	  CROSSTALK_SPEF=$(CROSSTALK_SPEF) CROSSTALK_SDC=$(TOP_SDC) CROSSTALK_HOOK=$(CROSSTALK_HOOK) \
 	  CROSSTALK_REPORTS=$(CROSSTALK_REPORTS))
+
+# Tile clock leads of a routed top against the tile's model, at SS and FF
+# (the finish step writes the same report for its own layout)
+LEADS_DB ?= $(TOP_BUILD)/6_final.odb
+LEADS_SPEF ?= $(TOP_BUILD)/6_final.spef
+LEADS_REPORT ?= $(TOP_BUILD)/reports/tile_leads.txt
+
+.PHONY: tile-leads
+tile-leads:
+	$(call place_and_route,scripts/tile_leads.tcl,$(TOP_BUILD)/logs/tile_leads.log,\
+	  LEADS_DB=$(LEADS_DB) LEADS_SPEF=$(LEADS_SPEF) LEADS_REPORT=$(LEADS_REPORT) $(TOP_STAGE_VARIABLES))
+	cat $(LEADS_REPORT)
