@@ -29,6 +29,7 @@ TILE = bpi_tile
 TILE_BUILD = $(BUILD)/$(TILE)
 TILE_RTL ?= rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
 TILE_SDC = constraints/bpi_tile.sdc
+TILE_SHIFT_SDC = constraints/bpi_tile_shift.sdc
 TILE_FLOW = $(wildcard flow/bpi_tile/*.tcl flow/bpi_tile/*.sh flow/common/*.tcl flow/common/*.sh)
 
 # Each level's layout settings reach only its own stages.

@@ -24,6 +24,11 @@ Target                    Result
 ``make place-tile``       ``3_place``: scan chains, placement, repair and
                           the timing reports in ``reports/``
 ``make equiv-tile``       the placed netlist proved against the RTL
+``make cts-tile``         ``4_cts``: clock tree and repair at SS and FF
+``make route-tile``       ``5_route``: global and detailed routing
+``make eco-tile``         ``5_eco``: the routed tile checked in both modes,
+                          with a repair only where a check fails
+``make gds-tile``         ``6_final``: fill, netlist, parasitics and GDS
 ========================  ==============================================
 
 Synthesis
@@ -224,6 +229,66 @@ The tile routes M2 to M5 only.
 
 ASAP7's technology LEF has no antenna rules. The antenna check still runs
 after global and detailed routing, and finds nothing.
+
+ECO
+---
+
+``make eco-tile`` checks the routed tile as sign-off will see it and
+writes ``5_eco``, which the finish step reads. The wires are extracted
+with the platform's rules and read at SS and FF, and the functional and
+shift constraints are then read, each as a mode of its own. Every mode is
+checked at both corners for setup, hold, slew, capacitance and fanout.
+When all of them pass, which is the usual case, the stage copies the
+routed database and DEF as they are, so finish gets the same bytes as
+without it. The log then ends with::
+
+    eco: no violation, the routed database is kept: 0 cells resized, 0 buffers added, 0 nets routed again
+
+When a check fails, only that kind of check is repaired, in the mode where
+it failed. Slew, capacitance and fanout go to ``repair_design``. Setup is
+repaired by sizing alone (sizes and threshold swaps) first, and with
+buffers only where sizing leaves a miss. Hold can only be mended with
+delay cells, so it has no sizing pass. Repair aims at the margins of the
+earlier steps (15 ps setup, 10 ps hold). While the new and resized cells
+are legalized, every other cell is locked, so nothing else moves. The
+wires of each net on a changed cell, or whose pins changed, are destroyed,
+and those nets are routed again by incremental global routing and a
+detailed route. The wires are then extracted again and both modes checked
+once more. The log counts the resized cells, added buffers, moved cells
+and rerouted nets of each round.
+
+A repair can break a limit that shows only on the new wires. In a trial
+with 20 ps of hold uncertainty in shift mode, hold repair added 2,942
+buffers, and four pins of one net then missed the slew limit by 55 ps
+after the route. A second round (``ECO_ROUNDS``) mends such leftovers on
+the extracted wires, here with two buffers and one resized cell. The
+stage stops with an error if the router leaves a violation, or if any
+check still fails at either corner in either mode after the last round.
+It then writes no ``5_eco``, and the build stops before finish.
+
+For example, the tile's functional constraints with the clock cut from
+1111 to 1060 ps miss setup by 12 ps at SS. The stage resizes 82 cells,
+routes 278 nets again and ends at +15.2 ps. Cut to 800 ps, sizing leaves
+-204 ps, buffering finds nothing to gain, and the stage stops. Run
+``2026-12-23_eco_stage`` gives the logs and the figures of both levels.
+
+The wires are extracted before the constraints are read, as in sign-off,
+because the port budgets count from the registers' arrival on them. Input
+hold is checked against ``INPUT_HOLD_DELAY`` in both modes, as the clock
+tree and routing steps repair it, since this session has both corners
+(see Clock tree). On the tile every slack that the stage reads is lower
+than sign-off's, by 13 to 18 ps in setup and 6 to 9 ps in hold.
+
+``make eco-top`` does the same on the top. Its functional mode leaves
+``scan_en`` and ``test_mode`` free, as the top's routing step does, so it
+times every path that holding them at 0 would time and the scan paths as
+well. Its shift mode holds them at 1, as sign-off does. Note that the
+top's stage reads slack up to 10 ps better than sign-off in setup and up
+to 1.5 ps better in hold. Its worst setup path (``job_valid`` into the job
+queue) reads +112.6 ps against sign-off's +102.4 ps at SS, 7 ps of that in
+the data path and 2 ps in the reference register of the port budget. A
+miss of that size at the top can therefore pass the stage and still fail
+sign-off.
 
 Finish and views
 ----------------

@@ -1,14 +1,16 @@
-# bpi_tile: clock tree, routing, finish and sign-off
+# bpi_tile: clock tree, routing, ECO, finish and sign-off
 
 TILE_FAST_LIBS = $(call CORNER_LIBS,FF)
 TILE_SIGNOFF_THREADS ?= 8
 
-.PHONY: cts-tile route-tile gds-tile signoff-tile
+.PHONY: cts-tile route-tile eco-tile gds-tile signoff-tile
 
 # Each step writes its database with the DEF, so the DEF stands for both.
 $(eval $(call stamp,tile_placed,$(TILE_BUILD)/3_place.def))
 $(eval $(call stamp,tile_cts,$(TILE_BUILD)/4_cts.def))
 $(eval $(call stamp,tile_routed,$(TILE_BUILD)/5_route.def))
+$(eval $(call stamp,tile_eco,$(TILE_BUILD)/5_eco.def))
+$(eval $(call stamp,tile_modes,$(TILE_SDC) $(TILE_SHIFT_SDC)))
 $(eval $(call stamp,tile_route_make,mk/tile_route.mk))
 
 cts-tile: $(TILE_BUILD)/4_cts.def
@@ -23,15 +25,26 @@ $(TILE_BUILD)/5_route.def: $(STAMPS)/tile_cts.sha $(STAMPS)/tile_flow.sha $(STAM
 	$(call place_and_route,flow/bpi_tile/route.tcl,$(TILE_BUILD)/logs/5_route.log,\
 	  DB=$(TILE_BUILD)/4_cts.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
 
+# The ECO checks both modes on the routed tile and repairs what fails. It
+# fails where a miss remains, and copies the routed files where none was.
+eco-tile: $(TILE_BUILD)/5_eco.def
+
+$(TILE_BUILD)/5_eco.def: $(STAMPS)/tile_routed.sha $(STAMPS)/tile_modes.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/5_route.def
+	$(call place_and_route,flow/bpi_tile/eco.tcl,$(TILE_BUILD)/logs/5_eco.log,\
+	  DB=$(TILE_BUILD)/5_route.odb SDC_FILE=$(TILE_SDC) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) RESULTS_DIR=$(TILE_BUILD) \
+	  FAST_LIB_FILES="$(TILE_FAST_LIBS)" TYPICAL_LIB_FILES="$(call CORNER_LIBS,TT)",$(TILE_SETTINGS))
+
+$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_eco.def
+
 gds-tile: $(TILE_BUILD)/6_final.gds
 
-$(TILE_BUILD)/6_final.def: $(STAMPS)/tile_routed.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/5_route.def
+$(TILE_BUILD)/6_final.def: $(STAMPS)/tile_eco.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/5_eco.def
 	$(call place_and_route,flow/bpi_tile/finish.tcl,$(TILE_BUILD)/logs/6_finish.log,\
-	  DB=$(TILE_BUILD)/5_route.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
+	  DB=$(TILE_BUILD)/5_eco.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
 
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.def
 
-TILE_ROUTE_STAGES = $(TILE_BUILD)/4_cts.def $(TILE_BUILD)/5_route.def $(TILE_BUILD)/6_final.def
+TILE_ROUTE_STAGES = $(TILE_BUILD)/4_cts.def $(TILE_BUILD)/5_route.def $(TILE_BUILD)/5_eco.def $(TILE_BUILD)/6_final.def
 $(TILE_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)
 
 # GDS: the DEF streamed by KLayout with the platform's technology and

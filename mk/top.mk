@@ -4,6 +4,7 @@ TOP = garfish_bpi
 TOP_BUILD = $(BUILD)/$(TOP)
 TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC = constraints/garfish_bpi.sdc
+TOP_SHIFT_SDC = constraints/garfish_bpi_shift.sdc
 TOP_FLOW = $(wildcard flow/garfish_bpi/*.tcl flow/garfish_bpi/*.sh flow/common/*.tcl flow/common/*.sh)
 TOP_SETTINGS = flow/common/settings.sh flow/garfish_bpi/settings.sh
 

@@ -1,4 +1,4 @@
-# garfish_bpi: clock tree, routing, finish, sign-off and flat timing
+# garfish_bpi: clock tree, routing, ECO, finish, sign-off and flat timing
 
 TOP_FAST_LIBS = $(call CORNER_LIBS,FF)
 TOP_SIGNOFF_THREADS ?= 8
@@ -12,18 +12,21 @@ CROSSTALK_HOOK ?=
 TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
   TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib TRUNK_HOOK=$(TOP_TRUNK_HOOK)
 
-.PHONY: cts-top route-top gds-top top-views signoff-top flat-timing crosstalk-top
+.PHONY: cts-top route-top eco-top gds-top top-views signoff-top flat-timing crosstalk-top
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.def
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.def
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.def
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.def
 
 $(eval $(call stamp,top_placed,$(TOP_BUILD)/3_place.odb))
 $(eval $(call stamp,top_cts,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call stamp,top_routed,$(TOP_BUILD)/5_route.odb))
-$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib $(TOP_ROUTE_HOOK) $(TOP_TRUNK_HOOK)))
+$(eval $(call stamp,top_eco,$(TOP_BUILD)/5_eco.odb))
+$(eval $(call stamp,top_modes,$(TOP_SDC) $(TOP_SHIFT_SDC)))
+$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TOP_ROUTE_HOOK) $(TOP_TRUNK_HOOK)))
 
-TOP_ROUTE_STAGES = $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_final.def
+TOP_ROUTE_STAGES = $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_eco.def $(TOP_BUILD)/6_final.def
 $(TOP_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)
 
 cts-top: $(TOP_BUILD)/4_cts.def
@@ -38,9 +41,18 @@ $(TOP_BUILD)/5_route.def: $(STAMPS)/top_cts.sha $(STAMPS)/top_flow.sha $(STAMPS)
 	$(call place_and_route,flow/garfish_bpi/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
 	  DB=$(TOP_BUILD)/4_cts.odb ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
-$(TOP_BUILD)/6_final.def: $(STAMPS)/top_routed.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_route.def
+# The ECO checks both modes on the routed top and repairs what fails. It
+# fails where a miss remains, and copies the routed files where none was.
+eco-top: $(TOP_BUILD)/5_eco.def
+
+$(TOP_BUILD)/5_eco.def: $(STAMPS)/top_routed.sha $(STAMPS)/top_modes.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_route.def
+	$(call place_and_route,flow/garfish_bpi/eco.tcl,$(TOP_BUILD)/logs/5_eco.log,\
+	  DB=$(TOP_BUILD)/5_route.odb SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) TYPICAL_LIB_FILES="$(call CORNER_LIBS,TT)" \
+	  TILE_TYPICAL_LIB=$(TILE_VIEWS)/bpi_tile_tt.lib $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/6_final.def: $(STAMPS)/top_eco.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_eco.def
 	$(call place_and_route,flow/garfish_bpi/finish.tcl,$(TOP_BUILD)/logs/6_finish.log,\
-	  DB=$(TOP_BUILD)/5_route.odb $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
+	  DB=$(TOP_BUILD)/5_eco.odb $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.def
 
@@ -93,8 +105,8 @@ signoff-top: $(TOP_BUILD)/6_final.gds
 # one session for each mode and corner
 FLAT_REPORTS = $(TOP_BUILD)/flat_timing
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff
-FLAT_SDC_func = constraints/garfish_bpi.sdc
-FLAT_SDC_shift = constraints/garfish_bpi_shift.sdc
+FLAT_SDC_func = $(TOP_SDC)
+FLAT_SDC_shift = $(TOP_SHIFT_SDC)
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v

@@ -23,3 +23,5 @@ top-route-6,garfish_bpi,final,82.3,0,9.6,1012,0,5699,75.5,43357,extracted; sign-
 2026-12-23_tile_route_3,bpi_tile,final,38.8,0,9.0,,0,3501,65,25239,extracted; sign-off passes with setup 52.5 ps and hold 8.5 ps (FF)
 top-route-7,garfish_bpi,place,42.4,0,10.2,,,,,,new grid (bumps over M8); port nets held; tile of run 2026-12-23_tile_route_3
 top-route-7,garfish_bpi,final,105.9,0,7.2,2682,0,6182,76,41845,extracted; sign-off passes with setup 102.4 ps and hold 6.7 ps (FF); ir 0.96%
+2026-12-23_eco_stage,bpi_tile,eco,39.0,0,2.7,,,,,,both modes at SS and FF with input hold at -10 ps; nothing failed so 5_eco is 5_route unchanged
+2026-12-23_eco_stage,garfish_bpi,eco,112.6,0,7.2,,,,,,both modes at SS and FF; nothing failed so 5_eco is 5_route unchanged; setup reads 10.2 ps above sign-off

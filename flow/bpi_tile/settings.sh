@@ -30,3 +30,8 @@ SLVT_MAX_PERCENT=28
 # Input hold is repaired against -10 ps, 30 ps under the constraints, for
 # the reason given in the clock tree script.
 INPUT_HOLD_DELAY=-10
+
+# ECO
+# The tile's ECO times its own extraction, which reads more wire than
+# sign-off's, so it is stricter than sign-off and needs no guard.
+ECO_SETUP_GUARD=0

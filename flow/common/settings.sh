@@ -16,3 +16,8 @@ HOLD_MARGIN=10
 # routing
 ROUTE_ADJUSTMENT=0.25
 ROUTE_ITERATIONS=40
+
+# ECO
+# A repair can break a limit that shows only on the new wires, such as the
+# slew of a net that hold buffers lengthened, so a second round may follow.
+ECO_ROUNDS=2

@@ -51,3 +51,8 @@ TRUNK_PAD_BUFFER=BUFx4_ASAP7_75t_L
 TRUNK_PAD_DELAY=22
 TRUNK_PAD_ROUNDS=3
 TILE_PAD_DELAY=35
+
+# ECO
+# The top's ECO read setup up to 10.2 ps better than sign-off on the same
+# path, so setup counts as failed below 12 ps.
+ECO_SETUP_GUARD=12

@@ -1,0 +1,124 @@
+# Tile ECO on the routed database
+
+source flow/common/checks.tcl
+source flow/common/eco.tcl
+
+# Slow, typical and fast corners in both modes. Sign-off judges hold at
+# the typical corner too.
+define_corners ss tt ff
+foreach lib $env(LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $env(TYPICAL_LIB_FILES) {
+  read_liberty -corner tt $lib
+}
+foreach lib $env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+read_db $env(DB)
+set ::clock_tree_built 1
+
+# The first set_mode renames the default mode, which holds the three
+# corners' scenes, to func. Shift needs scenes of its own on the same
+# libraries.
+set_mode func
+set_mode shift
+define_scene shift_ss -mode shift -liberty $env(LIB_FILES)
+define_scene shift_tt -mode shift -liberty $env(TYPICAL_LIB_FILES)
+define_scene shift_ff -mode shift -liberty $env(FAST_LIB_FILES)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $env(DONT_USE_CELLS)
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
+  -clock $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
+
+# Wires are extracted before the constraints are read, as in sign-off,
+# because the port budgets count from the registers' arrival on them.
+set reports $env(RESULTS_DIR)/reports
+eco_read_parasitics $env(RESULTS_DIR)/5_eco.spef
+
+# Both modes check input hold against INPUT_HOLD_DELAY, as the clock tree
+# and routing steps repair it, since this session has both corners.
+set_mode func
+read_constraints $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_input_delay {*}[at_mean_arrival core_clk] -min $env(INPUT_HOLD_DELAY) [all_inputs -no_clocks]
+
+set_mode shift
+read_constraints $env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_input_delay {*}[at_mean_arrival core_clk] -min $env(INPUT_HOLD_DELAY) [all_inputs -no_clocks]
+
+# check
+set failed [eco_check $reports routed]
+set routed [file rootname $env(DB)]
+set results $env(RESULTS_DIR)/5_eco
+
+# keep or repair
+if {![llength $failed]} {
+  puts "eco: no violation, the routed database is kept: 0 cells resized, 0 buffers added, 0 nets routed again"
+  # A copy keeps the routed file's time, which make would take as out of
+  # date, so it gets the present time.
+  foreach suffix {odb def} {
+    file copy -force $routed.$suffix $results.$suffix
+    file mtime $results.$suffix [clock seconds]
+  }
+} else {
+  set_global_routing_layer_adjustment $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) $env(ROUTE_ADJUSTMENT)
+  for {set round 1} {[llength $failed]} {incr round} {
+    if {$round > $env(ECO_ROUNDS)} {
+      error "eco: still failing after $env(ECO_ROUNDS) rounds: [join $failed {, }]"
+    }
+    puts "eco round $round: failed [join $failed {, }]"
+    set before [eco_snapshot]
+    global_route -start_incremental
+
+    # slew, capacitance and fanout
+    foreach mode [eco_modes $failed limits] {
+      set_mode $mode
+      repair_design
+    }
+
+    # setup, by sizing and then with buffers where sizing leaves a miss
+    foreach mode [eco_modes $failed setup] {
+      set_mode $mode
+      repair_timing -setup -sequence {size vt_swap} -setup_margin $env(SETUP_MARGIN)
+      if {[eco_worst_setup $mode] < $env(ECO_SETUP_GUARD)} {
+        repair_timing -setup -sequence {size vt_swap buffer} -setup_margin $env(SETUP_MARGIN)
+      }
+    }
+
+    # Hold repair can only add delay cells, so it has no sizing pass.
+    foreach mode [eco_modes $failed hold] {
+      set_mode $mode
+      repair_timing -hold -hold_margin $env(HOLD_MARGIN) -skip_cell_moves
+    }
+
+    # legalize and route the touched nets
+    eco_legalize $before
+    check_placement
+    global_connect
+    check_supply_pins
+
+    set changes [eco_changes $before]
+    puts [format "eco round %d: %d cells resized, %d buffers added, %d cells moved, %d nets routed again" $round \
+      [llength [dict get $changes resized]] [llength [dict get $changes added]] \
+      [llength [dict get $changes moved]] [llength [dict get $changes nets]]]
+    eco_clear_wires [dict get $changes nets]
+    global_route -end_incremental
+
+    detailed_route -output_drc $reports/5_eco_drc.rpt \
+      -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $env(ROUTE_ITERATIONS) -verbose 1
+    check_antennas -report_file $reports/5_eco_antennas.txt
+    set violations [eco_router_violations $reports/5_eco_drc.rpt]
+    if {$violations} {
+      error "eco: the router left $violations violations, see $reports/5_eco_drc.rpt"
+    }
+
+    # check again on the new wires
+    eco_read_parasitics $env(RESULTS_DIR)/5_eco.spef
+    set failed [eco_check $reports round$round]
+  }
+  write_db $results.odb
+  write_def $results.def
+}
