@@ -112,7 +112,8 @@ run that covers it. Bench runs are named by their plusargs
      - Four-phase request and acknowledge that either reset returns to
        idle; a counter read during a core reset ends with
        ``apb_pslverr``.
-     - ``test=reset_both`` (core reset in each cycle of a counter read).
+     - ``test=reset_both`` (core reset in each cycle of a counter read),
+       ``test=reset_apb`` (APB reset in each cycle of a counter read).
    * - DR-14
      - Inner and outer tiles leave reset one cycle apart.
      - medium

@@ -107,23 +107,46 @@ Runs
        with an INFO read and two counter reads inside it; a job and a beat
        offered from the first cycle after each reset; for tiles 0,
        NUM_TILES/2 - 1, NUM_TILES/2 and NUM_TILES - 1 alone, a job offered
-       in the first cycle after a reset.
+       in the first cycle after a reset. Then a core reset of minimum
+       length falling in each core cycle of a control write and its
+       crossing (see Reset windows), after random traffic, for a CTRL
+       write that clears ENABLE, one that sets it with a job on offer, and
+       a TILE_DISABLE write that changes the number of enabled tiles
+       (1 to 4), followed by a burst of one job more than that number.
      - DR-11, R-3, DR-14
      - INFO bit 8 reads 1 and counter reads end with ``apb_pslverr`` during
        the reset; CTRL and TILE_DISABLE keep their values; counters
        restart from 0; no result of a dropped job appears; each tile's
-       latency after the reset equals its latency from idle.
+       latency after the reset equals its latency from idle. Every write
+       across a minimum-length reset completes without ``apb_pslverr`` and
+       reads back. After a write that sets ENABLE a job is taken no later
+       than 8 core cycles after the write completes or the fifth edge after
+       ``core_rst_n`` rises, whichever is later; after one that clears it
+       no job is taken later than 8 core cycles after it completes. The
+       burst after a mask write returns exactly one result per enabled
+       tile in its first wave. Every write meets the reset both before and
+       after its completion.
    * - ``reset_apb``
      - Three APB resets in traffic, each in the middle of a counter read,
        then a read as the first access; a reset falling inside the cycle
        in which ``apb_pready`` is high; a write of CTRL as the first access
-       after a fifth reset.
+       after a fifth reset. Then ``presetn`` of minimum length falling in
+       each pclk cycle of a counter read, of a CTRL write that sets ENABLE
+       and of a TILE_DISABLE write, and of the cycles after each in which
+       the handshake or the value crosses (see Reset windows), each after
+       random traffic. Before each mask write one tile is enabled and the
+       queue is full behind it, and the write enables another single tile.
      - DR-11, R-3, DR-13
      - The dropped access ends without a hang; the access whose
        ``apb_pready`` was already high completes with its data; CTRL and
        TILE_DISABLE read 0; no job is taken later than 5 pclk and 8 core
        cycles after ``presetn`` falls; accepted jobs still return; the
-       counters keep counting.
+       counters keep counting. In the minimum-length cases, a counter read
+       that completes returns a count in range, and the first access after
+       the reset, in the next pclk cycle, is a counter read that does too.
+       Writes that complete do so without ``apb_pslverr``. The jobs queued
+       behind the single tile return within 272 core cycles of the fall.
+       Each case list has both completed and dropped accesses.
    * - ``reset_both``
      - Both resets together at their minimum lengths (40 core cycles and 3
        pclk cycles, 4 pclk cycles) at random phases, four times, from a
@@ -222,6 +245,50 @@ Ten more rays on each of these slots make q00y * dz end exactly in a tie
 that the tiny q00z * dy decides through the sticky bit alone. Rays are
 drawn again, a few times, until they hit, which leaves 4,379 hits among
 the 5,752 jobs.
+
+Reset windows
+~~~~~~~~~~~~~
+
+The minimum-length cases place one reset in every cycle of a crossing,
+starting at the setup phase of the access. The bench first measures the
+access undisturbed: a counter read takes 8 pclk cycles from its setup
+phase to the completing edge, and a write 4. After a counter read the
+request falls through a two-flop synchronizer in the core, and the
+acknowledge falls back through one on the APB side, which takes about
+three pclk cycles and three core cycles. The counter-read window is
+therefore the read plus 4 pclk cycles (12 cases). A written value is in use
+in the core at most 8 core cycles after the write, less than one pclk
+cycle, so the write window is the write plus 2 pclk cycles (6 cases each).
+For the core reset the window is counted in core cycles, from the setup
+phase to 8 core cycles after the completing edge and one more for the
+phase, which is 45 cycles at 1.111 ns. The reset falls at a random point
+inside its cycle. Nine core cycles take 9.999 ns against 10 ns of pclk, so
+the phase between the clocks moves by 1 ps every pclk cycle and passes
+through a whole core cycle in about 11 us. The cases of each run last
+longer than that, so they meet the crossing at every phase.
+
+When ``presetn`` clears TILE_DISABLE, the bench expects the cleared mask to
+act in the core like a write of 0, within 5 pclk cycles (46 core cycles)
+and 8 core cycles of the fall, as for ENABLE. The four jobs queued behind
+the single enabled tile then find idle tiles. The first returns within 176
+cycles, and the last is dispatched within three handoffs of 14 cycles after
+the first, which gives 46 + 8 + 176 + 42 = 272 core cycles from the fall.
+With the old mask kept, the fourth queued job alone would need four
+schedules of 134 cycles.
+
+After a core reset every tile is idle. A job of the burst that finds an
+enabled tile returns within 176 cycles of its acceptance, while a second
+job on the same tile cannot return before two schedules, 268 cycles after
+the first acceptance. The bench counts the results that arrive within 222
+cycles of the first acceptance, midway between the two, and expects one
+for each enabled tile. Counts of old and new mask always differ, so the
+check fails if the core keeps the old mask or drops the mask altogether.
+
+The specification does not say whether a CTRL or TILE_DISABLE write that
+``presetn`` drops (no ``apb_pready`` seen) may still act in the core before
+the reset clears the register. The bench therefore only bounds the last
+job taken after the fall, and prints how many dropped CTRL writes let jobs
+in.
 
 A counter read cannot know of a core reset before the reset has passed
 the core's synchronizer (2 core cycles) and the APB side's (up to 4 pclk

@@ -1554,6 +1554,213 @@ module garfish_bpi_tb;
     latency = (result_total > results_then) ? result_log_latency[result_total - 1] : -1;
   endtask
 
+  // Random traffic ahead of a reset case, so that each case starts from its own state
+  task automatic reset_case_traffic(inout int index, input int count);
+    job_mode = RANDOMLY;
+    job_percent = random_range(30, 100);
+    ready_mode = RANDOMLY;
+    ready_percent = random_range(30, 100);
+    plan_jobs_within(RANDOM, index, 30, count);
+    index += 30;
+    wait_cycles(random_range(20, 120));
+  endtask
+
+  // Mask that leaves the given number of random populated tiles enabled
+  function automatic logic [31:0] mask_leaving(int enabled);
+    logic [31:0] on;
+    on = '0;
+    while ($countones(on) < enabled)
+      on[random_range(0, num_tiles - 1)] = 1'b1;
+    return populated_mask & ~on;
+  endfunction
+
+  function automatic bit counter_in_range(logic [11:0] address, apb_response_t response);
+    if (address == JOBS_ACCEPTED_ADDRESS)
+      return response.data >= response.accepted_at_start && response.data <= accepted_since_reset;
+    return response.data >= response.returned_at_start && response.data <= returned_since_reset;
+  endfunction
+
+  // Undisturbed length of an access, in pclk cycles from its setup phase to
+  // the edge that completes it
+  task automatic access_length(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               output int cycles);
+    apb_response_t response;
+    apb_access(write, address, data, response);
+    cycles = int'((response.end_time - response.start_time) / (pclk_period * 1ns) + 0.5);
+  endtask
+
+  // When the core must use a control value written across a core reset: 8
+  // core cycles after the completing edge, which the master samples 0.5 ns
+  // ahead of, and not before the fifth edge after core_rst_n rises
+  function automatic realtime control_taken_time(realtime write_end, realtime release_time);
+    realtime written;
+    realtime released;
+    written = write_end + (0.5 + 8.0 * core_period) * 1ns;
+    released = release_time + 5.0 * core_period * 1ns;
+    return (written > released) ? written : released;
+  endfunction
+
+  // core_rst_n at its minimum length across a CTRL write. A job is on offer
+  // all through the case.
+  task automatic core_reset_in_enable_write(input int offset, input bit value, inout int index,
+                                            input int count, output bit in_reset);
+    int accepted_at_release;
+    realtime release_time;
+    realtime taken_time;
+    realtime written_time;
+    apb_response_t response;
+
+    reset_case_traffic(index, count);
+    job_mode = ALWAYS;
+    core_enable_expected = 1'b0;
+    fork
+      apb_access(1'b1, CTRL_ADDRESS, {31'h0, value}, response);
+      begin
+        @(pclk_driven);
+        #((real'(offset) + random_fraction()) * core_period * 1ns);
+        pulse_core_reset(core_reset_minimum());
+        release_time = $realtime;
+        accepted_at_release = accept_total;
+      end
+    join
+    if (response.error)
+      fail($sformatf("CTRL write of %0d ended with pslverr across a core reset %0d core cycles in", value, offset));
+    in_reset = response.end_time >= core_reset_fall_time;
+
+    written_time = response.end_time + (0.5 + 8.0 * core_period) * 1ns;
+    taken_time = control_taken_time(response.end_time, release_time);
+    wait_until(taken_time);
+    if (value && accept_total == accepted_at_release)
+      fail($sformatf("no job taken %0.1f ns after a core reset that fell %0d core cycles into a CTRL write setting ENABLE",
+                     (taken_time - release_time) / 1ns, offset));
+    core_enable_expected = value;
+    expect_read(CTRL_ADDRESS, {31'h0, value}, 1'b0);
+    if (!value && accept_log_time[accept_total - 1] > written_time)
+      fail($sformatf("job taken %0.1f ns after a CTRL write cleared ENABLE across a core reset %0d core cycles in",
+                     (accept_log_time[accept_total - 1] - response.end_time) / 1ns, offset));
+  endtask
+
+  // core_rst_n at its minimum length across a TILE_DISABLE write that
+  // changes the number of enabled tiles. After the reset a burst of one job
+  // more than the new mask enables is sent. The first wave then holds exactly
+  // one result per enabled tile, because a first-wave job returns within 176
+  // cycles and a second job on any tile needs two schedules of 134 cycles.
+  task automatic core_reset_in_mask_write(input int offset, inout int enabled_tiles, inout int index,
+                                          input int count, output bit in_reset);
+    int new_enabled;
+    int first_accept;
+    int results_then;
+    int first_wave;
+    int wave_length;
+    longint wave_end;
+    logic [31:0] value;
+    realtime release_time;
+    apb_response_t response;
+
+    wave_length = (LATENCY_LIMIT + 2 * 134) / 2;
+    reset_case_traffic(index, count);
+    do
+      new_enabled = random_range(1, 4);
+    while (new_enabled == enabled_tiles);
+    value = mask_leaving(new_enabled);
+    fork
+      apb_access(1'b1, TILE_DISABLE_ADDRESS, value, response);
+      begin
+        @(pclk_driven);
+        #((real'(offset) + random_fraction()) * core_period * 1ns);
+        // The job on offer is taken back once job_ready falls, so that the
+        // burst is the first traffic after the reset
+        job_mode = OFF;
+        job_withdraw_percent = 100;
+        pulse_core_reset(core_reset_minimum());
+        release_time = $realtime;
+      end
+    join
+    if (response.error)
+      fail($sformatf("TILE_DISABLE write of %08h ended with pslverr across a core reset %0d core cycles in",
+                     value, offset));
+    in_reset = response.end_time >= core_reset_fall_time;
+
+    wait_until(control_taken_time(response.end_time, release_time));
+    drop_jobs();
+    job_withdraw_percent = 0;
+    first_accept = accept_total;
+    results_then = result_total;
+    plan_jobs_within(RANDOM, index, new_enabled + 1, count);
+    index += new_enabled + 1;
+    job_mode = ALWAYS;
+    ready_mode = ALWAYS;
+
+    // The APB side keeps the mask, and the counters restart
+    expect_read(TILE_DISABLE_ADDRESS, value, 1'b0);
+    wait_core_seen_running();
+    check_counters_in_flight();
+
+    if (accept_total == first_accept) begin
+      fail("no job of the burst taken after a core reset across a mask write");
+      return;
+    end
+    wave_end = accept_log_cycle[first_accept] + longint'(wave_length);
+    while (core_cycle < wave_end)
+      @(core_driven);
+    first_wave = 0;
+    for (int i = results_then; i < result_total && i < LOG_SIZE; i++)
+      if (result_log_index[i] >= first_accept && result_log_cycle[i] <= wave_end)
+        first_wave++;
+    if (first_wave != new_enabled)
+      fail($sformatf("mask %08h written across a core reset %0d core cycles in: %0d results in the first %0d cycles, expected %0d",
+                     value, offset, first_wave, wave_length, new_enabled));
+    enabled_tiles = new_enabled;
+  endtask
+
+  // core_rst_n falls in each core cycle from the setup phase of a write
+  // until the core has taken the new value, 8 core cycles after the write
+  // completes
+  task automatic core_reset_in_control_writes(inout int index, input int count);
+    int window;
+    int enabled_tiles;
+    bit in_reset;
+    int in_reset_count [3];
+    int earlier_count [3];
+    apb_response_t response;
+
+    set_mask(32'h0);
+    enabled_tiles = num_tiles;
+    apb_access(1'b1, CTRL_ADDRESS, 32'h1, response);
+    window = int'($ceil((response.end_time + 0.5ns - response.start_time) / (core_period * 1ns))) + 8 + 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      in_reset_count[kind] = 0;
+      earlier_count[kind] = 0;
+    end
+
+    for (int offset = 0; offset < window; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          0: core_reset_in_enable_write(offset, 1'b0, index, count, in_reset);
+          1: core_reset_in_enable_write(offset, 1'b1, index, count, in_reset);
+          default: core_reset_in_mask_write(offset, enabled_tiles, index, count, in_reset);
+        endcase
+        if (in_reset)
+          in_reset_count[kind]++;
+        else
+          earlier_count[kind]++;
+      end
+    end
+
+    $display("core reset in each of %0d core cycles of a write and its crossing; completed in reset / before it:",
+             window);
+    $display("  CTRL clearing ENABLE %0d / %0d, CTRL setting ENABLE %0d / %0d, TILE_DISABLE %0d / %0d",
+             in_reset_count[0], earlier_count[0], in_reset_count[1], earlier_count[1], in_reset_count[2], earlier_count[2]);
+    for (int kind = 0; kind < 3; kind++)
+      if (in_reset_count[kind] == 0 || earlier_count[kind] == 0)
+        fail("the core resets did not meet every write both before and after its completion");
+
+    set_mask(32'h0);
+    drop_jobs();
+    wait_all(3000);
+    check_counters_quiet();
+  endtask
+
   task automatic test_reset_core();
     int count;
     int index;
@@ -1640,10 +1847,199 @@ module garfish_bpi_tb;
     end
     set_mask(32'h0);
     check_counters_quiet();
+
+    // Minimum-length resets across the control writes and their crossing
+    core_reset_in_control_writes(index, count);
   endtask
 
   //--------------------------------------------------------------------------
   // test=reset_apb: APB reset alone
+
+  // presetn is held at its minimum length and falls in each pclk cycle of a
+  // counter read, and of the four pclk cycles after it in which the request
+  // and the acknowledge fall back through their synchronizers
+  task automatic apb_reset_in_counter_read(inout int index, input int count);
+    int read_cycles;
+    int completed;
+    int dropped;
+    logic [11:0] address;
+    realtime fall_time;
+    realtime last_accept_time;
+    apb_response_t response;
+    apb_response_t first;
+
+    set_enable(1'b1);
+    access_length(1'b0, JOBS_ACCEPTED_ADDRESS, 32'h0, read_cycles);
+    completed = 0;
+    dropped = 0;
+
+    for (int offset = 0; offset < read_cycles + 4; offset++) begin
+      set_enable(1'b1);
+      if (random_percent(50))
+        set_mask(mask_leaving(random_range(2, num_tiles)));
+      reset_case_traffic(index, count);
+      address = random_percent(50) ? JOBS_ACCEPTED_ADDRESS : RESULTS_RETURNED_ADDRESS;
+      fork
+        apb_access(1'b0, address, 32'h0, response);
+        begin
+          @(pclk_driven);
+          wait_pclk(offset);
+          #(random_fraction() * pclk_period * 1ns);
+          fall_time = $realtime;
+          core_enable_expected = 1'b0;
+          pulse_apb_reset(4.0 * pclk_period);
+        end
+      join
+
+      if (response.dropped) begin
+        dropped++;
+      end else begin
+        completed++;
+        if (response.error || !counter_in_range(address, response))
+          fail($sformatf("counter read at %03h completing %0d pclk cycles before presetn fell: %0d pslverr %b",
+                         address, offset, response.data, response.error));
+      end
+
+      // The first access starts in the next pclk cycle and must not meet the old handshake
+      apb_access(1'b0, RESULTS_RETURNED_ADDRESS, 32'h0, first);
+      if (first.error || !counter_in_range(RESULTS_RETURNED_ADDRESS, first))
+        fail($sformatf("first counter read after presetn in pclk cycle %0d of a read: %0d pslverr %b, expected %0d..%0d",
+                       offset, first.data, first.error, first.returned_at_start, returned_since_reset));
+      expect_read(CTRL_ADDRESS, 32'h0, 1'b0);
+      expect_read(TILE_DISABLE_ADDRESS, 32'h0, 1'b0);
+
+      // The core domain keeps its jobs and its counters
+      drop_jobs();
+      wait_drained(3000);
+      last_accept_time = accept_log_time[accept_total - 1];
+      if (last_accept_time > fall_time + (5.0 * pclk_period + 8.0 * core_period) * 1ns)
+        fail($sformatf("job taken %0.1f ns after presetn fell in pclk cycle %0d of a counter read",
+                       (last_accept_time - fall_time) / 1ns, offset));
+      check_counters_quiet();
+    end
+    $display("presetn in each of %0d pclk cycles of a %0d-cycle counter read: %0d reads completed, %0d dropped",
+             read_cycles + 4, read_cycles, completed, dropped);
+    if (completed == 0 || dropped == 0)
+      fail("the APB resets did not cover both ends of the counter read");
+  endtask
+
+  // presetn is held at its minimum length and falls in each pclk cycle of a
+  // CTRL write that sets ENABLE, or of a TILE_DISABLE write, and in the two
+  // pclk cycles after it in which the value crosses to the core clock
+  task automatic apb_reset_in_control_write(input bit mask_write, inout int index, input int count);
+    int write_cycles;
+    int completed;
+    int dropped;
+    int dropped_acting;
+    int in_flight;
+    int accepted_before;
+    int drain_limit;
+    int drain_worst;
+    int drain_cycles;
+    longint fall_cycle;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] old_mask;
+    realtime fall_time;
+    realtime last_accept_time;
+    apb_response_t response;
+
+    // A cleared mask acts like a write of 0 once the reset has cleared the
+    // register. The queued jobs then find idle tiles, and the last of four is
+    // dispatched within three handoffs (14 cycles each) of the first.
+    drain_limit = int'($ceil(5.0 * pclk_period / core_period)) + 8 + LATENCY_LIMIT + 3 * 14;
+    drain_worst = 0;
+
+    address = mask_write ? TILE_DISABLE_ADDRESS : CTRL_ADDRESS;
+    set_enable(1'b1);
+    access_length(1'b1, address, mask_write ? 32'h0 : 32'h1, write_cycles);
+    completed = 0;
+    dropped = 0;
+    dropped_acting = 0;
+
+    for (int offset = 0; offset < write_cycles + 2; offset++) begin
+      // One tile takes every job, so the queue stays full behind it
+      if (mask_write) begin
+        set_enable(1'b1);
+        old_mask = mask_leaving(1);
+        set_mask(old_mask);
+        job_mode = ALWAYS;
+        ready_mode = RANDOMLY;
+        ready_percent = random_range(50, 100);
+        plan_jobs_within(RANDOM, index, 12, count);
+        index += 12;
+        wait_cycles(LATENCY_LIMIT + random_range(10, 80));
+        do
+          value = mask_leaving(1);
+        while (value == old_mask);
+      end else begin
+        set_enable(1'b1);
+        reset_case_traffic(index, count);
+        set_enable(1'b0);
+        job_mode = ALWAYS;
+        wait_cycles(random_range(9, 30));
+        value = 32'h1;
+      end
+
+      accepted_before = accept_total;
+      fork
+        apb_access(1'b1, address, value, response);
+        begin
+          @(pclk_driven);
+          wait_pclk(offset);
+          #(random_fraction() * pclk_period * 1ns);
+          fall_time = $realtime;
+          fall_cycle = core_cycle;
+          in_flight = outstanding_count;
+          core_enable_expected = 1'b0;
+          pulse_apb_reset(4.0 * pclk_period);
+        end
+      join
+
+      if (response.dropped) begin
+        dropped++;
+        if (accept_total != accepted_before && !mask_write)
+          dropped_acting++;
+      end else begin
+        completed++;
+        if (response.error)
+          fail($sformatf("write of %08h to %03h ended with pslverr as presetn fell", value, address));
+      end
+
+      // Both registers are back at 0, the first access in the next pclk cycle
+      expect_read(address, 32'h0, 1'b0);
+      expect_read(mask_write ? CTRL_ADDRESS : TILE_DISABLE_ADDRESS, 32'h0, 1'b0);
+
+      // Jobs stop, and every accepted one returns
+      drop_jobs();
+      wait_drained(3000);
+      last_accept_time = accept_log_time[accept_total - 1];
+      if (last_accept_time > fall_time + (5.0 * pclk_period + 8.0 * core_period) * 1ns)
+        fail($sformatf("job taken %0.1f ns after presetn fell in pclk cycle %0d of a write to %03h",
+                       (last_accept_time - fall_time) / 1ns, offset, address));
+      if (mask_write) begin
+        if (in_flight < 4)
+          fail($sformatf("only %0d jobs in flight behind the single enabled tile", in_flight));
+        drain_cycles = int'(result_log_cycle[result_total - 1] - fall_cycle);
+        if (drain_cycles > drain_worst)
+          drain_worst = drain_cycles;
+        if (drain_cycles > drain_limit)
+          fail($sformatf("jobs queued behind one tile returned %0d cycles after presetn fell in pclk cycle %0d of a mask write, limit %0d",
+                         drain_cycles, offset, drain_limit));
+      end
+      check_counters_quiet();
+    end
+
+    $display("presetn in each of %0d pclk cycles of a %0d-cycle write to %03h: %0d writes completed, %0d dropped",
+             write_cycles + 2, write_cycles, address, completed, dropped);
+    if (mask_write)
+      $display("jobs queued behind one tile returned at most %0d cycles after presetn fell, limit %0d",
+               drain_worst, drain_limit);
+    else
+      $display("dropped CTRL writes after which jobs were still taken: %0d", dropped_acting);
+    if (completed == 0 || dropped == 0)
+      fail($sformatf("the APB resets did not cover both ends of the write to %03h", address));
+  endtask
 
   task automatic test_reset_apb();
     int count;
@@ -1741,6 +2137,11 @@ module garfish_bpi_tb;
     ready_mode = ALWAYS;
     wait_all(4000);
     check_counters_quiet();
+
+    // Minimum-length resets across a counter read and the control writes
+    apb_reset_in_counter_read(index, count);
+    apb_reset_in_control_write(1'b0, index, count);
+    apb_reset_in_control_write(1'b1, index, count);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2261,8 +2662,8 @@ module garfish_bpi_tb;
       "backpressure": watchdog_cycles = 10000;
       "fill":         watchdog_cycles = 20000;
       "mask":         watchdog_cycles = 16000;
-      "reset_core":   watchdog_cycles = 15000;
-      "reset_apb":    watchdog_cycles = 12000;
+      "reset_core":   watchdog_cycles = 60000;
+      "reset_apb":    watchdog_cycles = 40000;
       "reset_both":   watchdog_cycles = 25000;
       "workload":     watchdog_cycles = 10000;
       "latency":      watchdog_cycles = 12000;
