@@ -190,11 +190,18 @@ core_rst_n        Every accepted job, beat in flight and result is discarded and
                   the reset. Any later counter read in progress, or started
                   during the reset, ends with ``apb_pslverr``. A counter read
                   never returns any other value. The patch buffer keeps its contents, but
-                  a fill that was interrupted must be sent again.
+                  a fill that was interrupted must be sent again. A CTRL or
+                  TILE_DISABLE write during the reset completes without
+                  ``apb_pslverr`` and acts in the core within 8 core cycles
+                  of the later of its completion and the core's release.
 presetn           CTRL and TILE_DISABLE return to 0, so the core stops accepting
                   jobs once the synchronized ENABLE falls, and accepted jobs
-                  complete. An APB access in progress is dropped. A counter
-                  read's handshake returns to idle.
+                  complete. The core sees both at 0 within 5 pclk cycles and
+                  8 core cycles after ``presetn`` falls. An APB access in
+                  progress is dropped. A CTRL or TILE_DISABLE write that is
+                  dropped may already have been written, and may act in the
+                  core until the registers return to 0. A counter read's
+                  handshake returns to idle.
 ================  ==============================================================
 
 Minimum low time: ``core_rst_n`` 40 core_clk cycles and at least 3 pclk
