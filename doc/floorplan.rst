@@ -145,17 +145,36 @@ kit's 30 um from a tap.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the north edge and runs as a balanced
-trunk east and west along the row, with a tap for each tile's clock pin and
-for the registers in each channel. A tile's flops are clocked through its
-own root gate, tree and leaf gates, whose insertion delay the tile's timing
-model gives. Each tile's clock pin is therefore tapped earlier than the
-top's registers by that delay, so tile flops and spine registers see the
-same edge. The SRAMs' clock pins are taken off the macro tree and hung on
-the register tree, which keeps them close to the flops that drive their
-inputs and cuts the hold buffers. Hold on the spine is checked by flat
-timing at the fast corner, since the top's own timing sees a tile only
-through its model.
+``core_clk`` enters at the middle of the north edge and runs as a planned
+trunk east and west along a row of the north margin, 123.5 um up, where
+no tile lies under the drivers. The die has 16 gaps between its tiles and
+ends: 14 channels, the centre region and the APB strip, and each gap gets
+one tap. The taps of a half are paired from the centre outward into a
+binary tree whose nodes sit midway between their children, so every
+branch of a level has the same length, and a repeater goes in wherever a
+branch is longer than 160 um. From the pin to any tap there are five
+stages of SLVT BUFx24, on M6 and M7. The centre tap, which is close to the
+pin, gets three such stages in a row. A tap sits in its gap at the height
+of the tile pin where the gap holds one, and at its sinks' centroid
+otherwise.
+
+Every register, clock gate and tile clock pin of the core domain goes to
+the tap of its gap, and the tree builder builds only below the taps. It
+reads each tile's insertion delay from the clock tree path of the tile's
+timing model, and the time behind the clock gates, and places the tile's
+pin ahead of the gap's registers by about that much. A tile's flops are
+clocked through its own root gate, tree and leaf gates, so tile flops and
+spine registers then see the same edge.
+
+The taps that hold a tile pin set the edge of the registers. The centre
+region's registers, close to the pin, and the APB strip's, which have no
+tile to balance against, come earlier and are brought to the earliest
+channel tap by BUFx4 pads in front of their taps. A tile pin that still
+leads the registers by more than its model's clock tree path plus one pad
+gets pads in front of it. The SRAMs' clock pins are taken off the tree
+and hung on the register tree next to their drivers. Hold on the spine is
+checked by flat timing at the fast corner, since the top's own timing sees
+a tile only through its model.
 
 ``pclk`` stays in the APB strip, apart from the counter handshake and the
 control synchronizers, whose crossings are bounded to one core period by
@@ -237,36 +256,26 @@ the cells at each level.
 Clock tree and routing
 ----------------------
 
-The clock tree is built after placement with the tiles on ``core_clk`` and
-the six SRAMs taken off it. The tree builder reads each tile's insertion
-delay from the clock tree path of the tile's timing model and taps the
-tile's pin that much earlier than the top's registers, so the tiles hang
-on the same trunk from the north-centre pin as the registers and branch
-off it sooner. We checked this against the model after the tree of run
-``top-route-6``:
-
-=============================  ================  ================
-Quantity                       SS                FF
-=============================  ================  ================
-Tile pin ahead of the top's    143 to 179 ps     77 to 107 ps
-registers (mean)               (153 ps)          (92 ps)
-Tile model's clock tree path   114 to 165 ps     69 to 97 ps
-=============================  ================  ================
-
-Each SRAM gets a clock buffer of its own beside its clock pin, a copy of
-the leaf buffer of the nearest ungated register and fed from that leaf
-buffer's input. The SRAM is then clocked with the flops that drive its
-inputs. Hung on the leaf net itself, an SRAM's pin and wire slowed that
-leaf's edge to 118 ps at the typical corner, against the 60 ps that
-sign-off allows at register clock pins. ``pclk`` gets a tree of 12
-buffers in the APB strip.
+The trunk is built in the clock tree step from the floorplan's objects,
+found by query: the tiles give the gaps and the trunk's row, the clock
+port gives the root. After the tree, each tap's registers are timed at SS
+on estimated wires and matched as above (``reports/4_trunk.txt``), and
+each tile's lead is written against its model before and after the pads
+(``reports/4_tile_leads*.txt``), and again on extracted wires by the
+finish step (``reports/6_tile_leads.txt``). The SRAMs each get a clock
+buffer of their own beside their clock pin, a copy of the leaf buffer of
+the nearest ungated register fed from that leaf buffer's input, because
+hung on the leaf net itself an SRAM's pin slowed that leaf's edge to
+118 ps at the typical corner, against the 60 ps that sign-off allows at
+register clock pins. ``pclk`` gets a small tree of its own in the APB
+strip.
 
 Below each tile lie six rows under the tile's own M1 to M5, whose wires can
 leave only sideways or on M6. In the first routing 600 of the router's 678
-violations lay in these strips, so the clock tree step moves their cells
-into the channels behind placement blockages that spare the taps. The
-blockages are removed again before fill, which then runs through these
-rows, because every piece of n-well must reach a tap.
+violations lay in these strips, so the floorplan puts placement blockages
+over them (96 rows) that spare the taps, and placement never uses them.
+The blockages are removed before fill, which then runs through these rows,
+because every piece of n-well must reach a tap.
 
 Signals route on M2 to M7 with 25% of the tracks held back in global
 routing. Setup and hold are repaired at SS and FF after the tree and again

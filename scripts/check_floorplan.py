@@ -585,6 +585,20 @@ def check_top(report, design, lef, settings):
                 break
     report.check(level, "keep_outs", problems, f"{halo_x} um beside and {halo_y} um above and below every macro")
 
+    # Rows under a tile's south edge lie under its own M1 to M5, so only
+    # their taps may stand there.
+    problems = []
+    tap = settings.get("TAP_CELL", "")
+    for name, master in standard_cells(design, lef):
+        if master == tap:
+            continue
+        x0, y0, x1, y1 = bbox(design, lef, name)
+        for index, box in boxes.items():
+            if y1 <= box[1] + 1e-3 and x0 < box[2] - 1e-3 and x1 > box[0] + 1e-3:
+                problems.append(f"{name} lies south of tile {index}")
+                break
+    report.check(level, "south_strips", problems, "only taps under the tiles' south edges")
+
     problems = []
     centre = (boxes[0][2], boxes[half][0]) if 0 in boxes and half in boxes else (left, right)
     def side_of(name):
