@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second review of the plan added the
-cases R-1 to R-5. Each row gives the failing case, the fix and the test or
+cases R-1 to R-5, and a read of the signed-off layouts as an integrator
+would read them added C-1 to C-9. Each row gives the failing case, the fix and the test or
 run that covers it. Bench runs are named by their plusargs
 (``test=workload`` and so on, see the test plan).
 
@@ -158,3 +159,77 @@ run that covers it. Bench runs are named by their plusargs
      - medium
      - Root 1 (u1) is reported when the t values are equal.
      - ``test=directed`` (folded flat patch with t = 1 for both roots).
+   * - C-1
+     - The frozen outline was not among the limits, so nothing judged it
+       and the tile's goals read N/A.
+     - low
+     - Both outlines are goals on ``die_area_um2`` (tile at most 5714.2
+       um2, top at most 134,930 um2).
+     - The sign-off goals check at both levels.
+   * - C-2
+     - The top's core clock tree was the tree builder's choice: its mean
+       register arrival moved from 439 to 530 ps at SS between two runs
+       with no change of plan, and the tile pins led the registers by
+       30 to 48 ps less than the tile model's clock tree path.
+     - medium
+     - A planned trunk from the north-centre pin, one tap per gap, the
+       tree builder only below the taps, taps matched by pads and the
+       tile leads written against the model at the tree step and after
+       extraction.
+     - The tile-lead reports and ``make tile-leads``; sign-off clocks
+       check; flat timing; ``runs/2026-12-23_top_trunk.rst``.
+   * - C-3
+     - No ECO stage: the last violations of a routed level had no
+       scripted repair, and later metal-only ECOs had no stage to start
+       from.
+     - medium
+     - An ECO stage per level between routing and finish that checks
+       both modes at SS, TT and FF on extracted wires, repairs only what
+       fails and stops on any miss left.
+     - The stage in every build; its stop on a tile with a cut period
+       (``runs/2026-12-23_eco_stage.rst``).
+   * - C-4
+     - The clock tree step emptied the rows south of the tiles two
+       stages after placement used them.
+     - low
+     - Placement blockages over those rows in the floorplan, taps
+       spared.
+     - Floorplan check ``south_strips`` in CI.
+   * - C-5
+     - The 608-bit spine and the result buses run up to 450 um on M6 over
+       the tiles with the router's crosstalk repair off, and no sign-off
+       check analyses crosstalk.
+     - medium
+     - None in sign-off. Crosstalk is stated as unchecked, and the
+       place-and-route tool's estimate is recorded without repair.
+     - ``make crosstalk-top``; ``runs/2026-12-23_crosstalk.rst``.
+   * - C-6
+     - No test checks that a clock gate ever closes; seven mutant
+       survivors were power-only.
+     - medium
+     - A clock-gating checker in the bench.
+     - Every bench run; the mutant check (``runs/2026-12-22_mutants.rst``).
+   * - C-7
+     - The resets at their minimum length were not tested in each cycle
+       of a counter read for ``presetn``, nor in each cycle of a CTRL or
+       TILE_DISABLE write's crossing for either reset.
+     - medium
+     - Directed cases in the reset runs, from random traffic at a random
+       phase.
+     - ``test=reset_apb``, ``test=reset_core``.
+   * - C-8
+     - The timing views were written on cells alone, since the views
+       session's extraction never reached the timer, and the hand-off SDC
+       needed the sign-off command's helper.
+     - high
+     - Views on the parasitics that sign-off times; plain SDC per mode
+       and corner written from the final layout.
+     - ``make model-check``, ``make sdc-check``
+       (``runs/2026-12-23_model_check.rst``).
+   * - C-9
+     - The views' fix raised the tile model's clock tree path at SS from
+       126 to 172 ps, so the tiles must be clocked that much earlier than
+       before.
+     - medium
+     - The trunk taps the tile pins by the corrected model.
+     - The tile-lead reports; flat timing at FF.

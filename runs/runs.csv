@@ -25,3 +25,6 @@ top-route-7,garfish_bpi,place,42.4,0,10.2,,,,,,new grid (bumps over M8); port ne
 top-route-7,garfish_bpi,final,105.9,0,7.2,2682,0,6182,76,41845,extracted; sign-off passes with setup 102.4 ps and hold 6.7 ps (FF); ir 0.96%
 2026-12-23_eco_stage,bpi_tile,eco,39.0,0,2.7,,,,,,both modes at SS and FF with input hold at -10 ps; nothing failed so 5_eco is 5_route unchanged
 2026-12-23_eco_stage,garfish_bpi,eco,112.6,0,7.2,,,,,,both modes at SS and FF; nothing failed so 5_eco is 5_route unchanged; setup reads 10.2 ps above sign-off
+top-route-8,garfish_bpi,cts,-180.2,-963.4,22.3,,,,,,trunk of five stages; estimated wires; reset paths into clock-gate enables, repaired on global routes
+top-route-8,garfish_bpi,route,24.2,0,14.5,,,,,,global routes after repair
+top-route-8,garfish_bpi,final,91.4,0,19.1,,0,6550,76,53385,extracted after the ECO stage (694 hold buffers); sign-off passes with setup 76.4 ps and hold 10.6 ps (FF); mean clock arrival 455.1 ps SS
