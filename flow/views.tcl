@@ -30,6 +30,11 @@ if {$env(VIEW_PARASITICS) eq "extracted"} {
   estimate_parasitics -placement
 }
 
+# Model writer's settings
+if {[info exists env(VIEW_HOOK)] && $env(VIEW_HOOK) ne ""} {
+  source $env(VIEW_HOOK)
+}
+
 set design $env(VIEW_DESIGN)
 set corner $env(VIEW_CORNER)
 write_timing_model -library_name ${design}_$corner $env(VIEWS_DIR)/${design}_$corner.lib

@@ -9,7 +9,7 @@ HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null 
 TILE_RUN ?= $(shell awk -F, '$$2 == "$(TILE)" && $$3 == "final" {run = $$1} END {print run}' runs/runs.csv)
 TOP_RUN ?= $(shell awk -F, '$$2 == "$(TOP)" && $$3 == "final" {run = $$1} END {print run}' runs/runs.csv)
 
-.PHONY: extract-tile extract-top standalone-sdc sdc-check model-check scan-lists handoff
+.PHONY: extract-tile extract-top standalone-sdc sdc-check model-check edge-check scan-lists handoff
 
 # Sign-off timing libraries
 # The kit's clock gates carry a condition on their falling arc that keeps
@@ -57,6 +57,11 @@ endif
 $(TILE_VIEWS)/bpi_tile_ss.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib: export VIEW_SPEF = $(TILE_SPEF)
 $(TOP_VIEW_FILES): $(TOP_SPEF)
 $(TOP_VIEW_FILES): export VIEW_SPEF = $(TOP_SPEF)
+
+# The model writer's own settings, for both levels
+TILE_VIEW_LIBS = $(TILE_VIEWS)/bpi_tile_ss.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib
+$(TILE_VIEW_LIBS) $(TOP_VIEW_FILES): $(VIEWS_HOOK)
+$(TILE_VIEW_LIBS) $(TOP_VIEW_FILES): export VIEW_HOOK = $(VIEWS_HOOK)
 
 # Standalone SDC, one for each level, mode and corner
 # Port delays become numbers against the clock port at each corner, since
@@ -156,6 +161,40 @@ $(TOP_BUILD)/model_check/%/pass: $(TOP_VIEWS)/garfish_bpi_%.lib $(TOP_BUILD)/sdc
 	  --libs "$(call TIMING_LIBS,$(call UPPER,$*)) $(RAM_LIB) $(TILE_VIEWS)/bpi_tile_$*.lib" \
 	  --model $< --model-libs "$(call TIMING_LIBS,$(call UPPER,$*)) $(RAM_LIB)" --folder $(@D) --label "$(TOP) $(call UPPER,$*)" > /dev/null \
 	  || { grep -v '^FAIL' $(@D)/report.txt; exit 1; }
+	touch $@
+
+# Paths across a tile's edge
+# The top on the tile's timing model against the top with every tile's
+# routed netlist and SPEF, under the top's plain SDC of the corner. Each
+# port of each tile is compared, and more than 5 ps apart fails.
+EDGE_CORNERS = ss ff
+EDGE_CHECKS = $(foreach corner,$(EDGE_CORNERS),$(TOP_BUILD)/edge_check/$(corner)/pass)
+
+edge-check: $(EDGE_CHECKS)
+	grep -h -A5 '^largest' $(EDGE_CHECKS:pass=report.txt)
+
+# $(call edge_slacks,CORNER,SIDE,LIBS,TILE_NETLIST)
+define edge_slacks
+	mkdir -p $(@D)
+	EDGE_LIBS="$(call TIMING_LIBS,$(call UPPER,$(1))) $(RAM_LIB) $(3)" EDGE_TOP_NETLIST=$(TOP_BUILD)/6_final.v \
+	EDGE_TILE_NETLIST=$(4) EDGE_TOP_SPEF=$(TOP_SPEF) EDGE_TILE_SPEF=$(TILE_SPEF) \
+	EDGE_SDC=$(TOP_BUILD)/sdc/garfish_bpi_func_$(1).sdc EDGE_OUT=$@ \
+	  $(STA) -no_init -threads $(TIMING_THREADS) -exit scripts/edge_slacks.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -20 $(@:.tsv=.log); rm -f $@; exit 1; }
+endef
+
+EDGE_INPUTS = $(TOP_BUILD)/sdc/garfish_bpi_func_%.sdc $(TOP_BUILD)/6_final.v $(TOP_SPEF) scripts/edge_slacks.tcl $(ALL_TIMING_LIBS)
+
+$(TOP_BUILD)/edge_check/%/model.tsv: $(EDGE_INPUTS) $(TILE_VIEWS)/bpi_tile_%.lib
+	$(call edge_slacks,$*,model,$(TILE_VIEWS)/bpi_tile_$*.lib,)
+
+$(TOP_BUILD)/edge_check/%/flat.tsv: $(EDGE_INPUTS) $(TILE_BUILD)/6_final.v $(TILE_SPEF)
+	$(call edge_slacks,$*,flat,,$(TILE_BUILD)/6_final.v)
+
+$(TOP_BUILD)/edge_check/%/pass: $(TOP_BUILD)/edge_check/%/model.tsv $(TOP_BUILD)/edge_check/%/flat.tsv scripts/compare_edges.py
+	python3 scripts/compare_edges.py --model $(@D)/model.tsv --flat $(@D)/flat.tsv \
+	  --label "$(TOP) tile edges $(call UPPER,$*)" --report $(@D)/report.txt > /dev/null \
+	  || { grep -v '^FAIL' $(@D)/report.txt; grep -m 10 '^FAIL' $(@D)/report.txt; exit 1; }
 	touch $@
 
 # Scan chain lists, traced in each level's final database. The top's

@@ -16,13 +16,25 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 def zero_delays(source, target):
-    """The SDC with every port delay set to zero; returns port clocks and
-    each clock's period and uncertainties."""
+    """The SDC with every port delay set to zero; returns port clocks, each
+    clock's period and uncertainties, and the early and late derate."""
     clocks = {}
     port_clock = {}
+    derates = {"early": {}, "late": {}}
     lines = []
     with open(source) as handle:
         for line in handle:
+            derate = re.match(r"set_timing_derate\s+(.*)$", line)
+            if derate and "-data" not in derate.group(1).split():
+                words = derate.group(1).split()
+                sides = [word[1:] for word in words if word in ("-early", "-late")]
+                kinds = [word[1:] for word in words if word in ("-cell_delay", "-net_delay", "-cell_check")]
+                numbers = [word for word in words if not word.startswith("-")]
+                if len(numbers) != 1:
+                    raise ValueError(f"derate that the check cannot apply to the clock tree: {line.strip()}")
+                for side in sides or ("early", "late"):
+                    for kind in kinds or ("cell_delay", "net_delay"):
+                        derates[side][kind] = float(numbers[0])
             created = re.match(r"create_clock -name (\S+) -period ([0-9.]+)", line)
             if created:
                 clocks[created.group(1)] = {"period": float(created.group(2)), "setup": 0.0, "hold": 0.0}
@@ -39,7 +51,13 @@ def zero_delays(source, target):
             lines.append(line)
     with open(target, "w") as handle:
         handle.writelines(lines)
-    return clocks, port_clock
+    factors = {}
+    for side, kinds in derates.items():
+        cell, net = kinds.get("cell_delay", 1.0), kinds.get("net_delay", 1.0)
+        if cell != net:
+            raise ValueError(f"{side} derates of cells ({cell}) and nets ({net}) differ")
+        factors[side] = cell
+    return clocks, port_clock, factors
 
 
 def wrapper(netlist, design, target):
@@ -128,7 +146,7 @@ def main():
 
     os.makedirs(arguments.folder, exist_ok=True)
     sdc = os.path.join(arguments.folder, "zero_delays.sdc")
-    clocks, port_clock = zero_delays(arguments.sdc, sdc)
+    clocks, port_clock, derates = zero_delays(arguments.sdc, sdc)
     top = os.path.join(arguments.folder, "model_top.v")
     wrapper(arguments.netlist, arguments.design, top)
 
@@ -178,7 +196,11 @@ def main():
         if count == "0":
             failures.append(f"no register behind {source}")
             continue
+        # The model's delay arcs are nominal, and the timer derates them as
+        # it does the clock to output arcs. Nothing times a tree path, so
+        # it takes the same derates here.
         low, high = tree_paths(arguments.model, source, float(slew))
+        low, high = low * derates["early"], high * derates["late"]
         figures[("insertion, earliest", source)].append((source, float(early), low))
         figures[("insertion, latest", source)].append((source, float(late), high))
 
@@ -191,9 +213,9 @@ def main():
         difference = model_value - value
         share = 100.0 * abs(difference) / abs(value) if value else 0.0
         lines.append(f"{kind:<22} {name:<14} {len(rows):5d} {value:9.2f} {model_value:9.2f} {difference:+8.2f} {share:5.1f}%  {port}")
-        for port, value, model_value in rows:
-            if abs(model_value - value) > max(arguments.absolute, arguments.relative / 100.0 * abs(value)):
-                failures.append(f"{kind} at {port}: routed {value:.2f} ps, model {model_value:.2f} ps")
+        for row_port, row_value, row_model in rows:
+            if abs(row_model - row_value) > max(arguments.absolute, arguments.relative / 100.0 * abs(row_value)):
+                failures.append(f"{kind} at {row_port}: routed {row_value:.2f} ps, model {row_model:.2f} ps")
         if kind not in largest_of_kind or abs(difference) > abs(largest_of_kind[kind][0]):
             largest_of_kind[kind] = (difference, share, port)
     lines.append("largest difference of each kind:")

@@ -41,9 +41,20 @@ foreach port [get_ports *] {
 }
 
 # Clock pins: slew at the port, and the arrival at the registers behind it
+# counted from the port. The timer puts the driving cell's delay, which the
+# model leaves to its user, on the port's net, so we count from the
+# arrival at the net's loads.
 foreach clock [all_clocks] {
   set source [lindex [get_property $clock sources] 0]
   set slew [get_property $source slew_max_rise]
+  set source_early {}
+  set source_late {}
+  foreach load [get_pins -of_objects [get_nets [get_full_name $source]]] {
+    lappend source_early [get_property $load arrival_min_rise]
+    lappend source_late [get_property $load arrival_max_rise]
+  }
+  set source_early [tcl::mathfunc::min {*}$source_early]
+  set source_late [tcl::mathfunc::max {*}$source_late]
   set early {}
   set late {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -52,8 +63,8 @@ foreach clock [all_clocks] {
     if {$low eq "" || $high eq ""} {
       continue
     }
-    lappend early $low
-    lappend late $high
+    lappend early [expr {$low - $source_early}]
+    lappend late [expr {$high - $source_late}]
   }
   if {[llength $early]} {
     set middle [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / 2.0 / [llength $early]}]
