@@ -95,3 +95,13 @@ path leave little room. A pin-side pad trimmed at the tree step would not
 lower the registers, and cutting the tree builder's extra 20 ps of lead
 needs a balance against the model's mean path, which the builder does not
 offer.
+
+A later build on tile views written with the tool's joined gate inputs
+off (``top-route-9``), which brought the tile's input arcs to within 1 ps
+of the layout, synthesized and placed the top differently. Its tree put
+the centre's port registers up to 98 ps from their mean (the job queue at
+572 ps against a mean of 474 ps at SS), and sign-off's clocks check
+failed on 814 of 1,218 port registers. The delay matching balances the
+taps' means, not the spread inside the centre tap, so that layout was
+withdrawn and the views went back to the settings of ``top-route-8``.
+Bounding the spread inside the centre tap is open.

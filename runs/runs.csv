@@ -28,3 +28,4 @@ top-route-7,garfish_bpi,final,105.9,0,7.2,2682,0,6182,76,41845,extracted; sign-o
 top-route-8,garfish_bpi,cts,-180.2,-963.4,22.3,,,,,,trunk of five stages; estimated wires; reset paths into clock-gate enables, repaired on global routes
 top-route-8,garfish_bpi,route,24.2,0,14.5,,,,,,global routes after repair
 top-route-8,garfish_bpi,final,91.4,0,19.1,,0,6550,76,53385,extracted after the ECO stage (694 hold buffers); sign-off passes with setup 76.4 ps and hold 10.6 ps (FF); mean clock arrival 455.1 ps SS
+top-route-9,garfish_bpi,final,102.1,0,4.5,,0,6754,76,,tile views with joined gate inputs off; sign-off fails clocks: port-register skew 97.5 ps at SS (limit 55.6); setup 133.3 ps hold 5.5 ps; withdrawn
