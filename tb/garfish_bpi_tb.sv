@@ -1,5 +1,156 @@
 // Self-checking testbench of the Garfish-BPI top
 
+// Clock-gate activity
+// A probe is bound to every ICG cell and marks the edges that its gate
+// passes. Gates of a tile are told apart by their instance path, which holds
+// the same names in the RTL, in the mutant builds and in a top netlist that
+// keeps the tiles as RTL.
+package garfish_bpi_tb_gates;
+
+  localparam int MAX_GATES     = 1024;
+  localparam int MAX_TILES     = 16;
+  localparam int MAX_TOP_GATES = 64;
+
+  // Gates of a tile, one bit each
+  localparam int ROOT    = 0;
+  localparam int DIVIDE  = 1;
+  localparam int FMA0    = 2;
+  localparam int FMA1    = 6;
+  localparam int ENTRY   = 10;
+  localparam int WORD    = 26;
+  localparam int JOB     = 45;
+  localparam int CAPTURE = 46;
+  localparam int RESULT  = 52;
+  localparam int SLOTS   = 53;
+
+  // Probes, and where each one sits once the paths are read
+  string gate_path  [MAX_GATES];
+  int    gate_count = 0;
+  int    gate_tile  [MAX_GATES] = '{default: -2};
+  int    gate_slot  [MAX_GATES] = '{default: -1};
+
+  logic [63:0] tile_present [MAX_TILES] = '{default: '0};
+  logic [63:0] tile_fired   [MAX_TILES] = '{default: '0};
+  logic [MAX_TOP_GATES-1:0] top_present = '0;
+  logic [MAX_TOP_GATES-1:0] top_fired   = '0;
+  string       top_name [MAX_TOP_GATES];
+  int          top_count    = 0;
+  string       unknown_gate = "";
+
+  function automatic int enrol(string path);
+    if (gate_count >= MAX_GATES)
+      return -1;
+    gate_path[gate_count] = path;
+    gate_count++;
+    return gate_count - 1;
+  endfunction
+
+  function automatic void mark(int id);
+    if (id < 0 || gate_slot[id] < 0)
+      return;
+    if (gate_tile[id] >= 0)
+      tile_fired[gate_tile[id]][gate_slot[id]] = 1'b1;
+    else
+      top_fired[gate_slot[id]] = 1'b1;
+  endfunction
+
+  function automatic int find(string text, string key);
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key)
+        return i;
+    return -1;
+  endfunction
+
+  // Number after a key such as "g_entry[", or -1
+  function automatic int index_after(string text, string key);
+    int position;
+    int value;
+    position = find(text, key);
+    if (position < 0)
+      return -1;
+    value = 0;
+    for (int i = position + key.len(); i < text.len() && text[i] >= "0" && text[i] <= "9"; i++)
+      value = value * 10 + (text[i] - "0");
+    return value;
+  endfunction
+
+  function automatic int tile_slot(string path);
+    int base;
+    int number;
+    if (find(path, "u_root_gate") >= 0)
+      return ROOT;
+    if (find(path, "u_divsqrt") >= 0)
+      return DIVIDE;
+    base = find(path, "u_fma0") >= 0 ? FMA0 : find(path, "u_fma1") >= 0 ? FMA1 : -1;
+    if (base >= 0) begin
+      if (find(path, "u_operand_gate") >= 0) return base;
+      if (find(path, "u_stage1_gate") >= 0)  return base + 1;
+      if (find(path, "u_stage2_gate") >= 0)  return base + 2;
+      if (find(path, "u_result_gate") >= 0)  return base + 3;
+      return -1;
+    end
+    number = index_after(path, "u_regfile.g_entry[");
+    if (number >= 0 && number < 16)
+      return ENTRY + number;
+    number = index_after(path, "u_operands.g_word[");
+    if (number >= 0 && number < 19)
+      return WORD + number;
+    if (find(path, "u_result.u_job_gate") >= 0)
+      return JOB;
+    number = index_after(path, "u_result.g_capture[");
+    if (number >= 0 && number < 6)
+      return CAPTURE + number;
+    if (find(path, "u_result.u_result_gate") >= 0)
+      return RESULT;
+    return -1;
+  endfunction
+
+  // Gates outside the tiles get tile -1 and a bit of their own
+  function automatic void locate_gates();
+    int tile;
+    int slot;
+    for (int id = 0; id < gate_count; id++) begin
+      tile = index_after(gate_path[id], "g_tile[");
+      if (tile < 0) begin
+        if (top_count >= MAX_TOP_GATES) begin
+          unknown_gate = gate_path[id];
+          continue;
+        end
+        tile = -1;
+        slot = top_count;
+        top_name[slot] = gate_path[id];
+        top_present[slot] = 1'b1;
+        top_count++;
+      end else begin
+        slot = tile < MAX_TILES ? tile_slot(gate_path[id]) : -1;
+        if (slot < 0) begin
+          unknown_gate = gate_path[id];
+          continue;
+        end
+        tile_present[tile][slot] = 1'b1;
+      end
+      gate_tile[id] = tile;
+      gate_slot[id] = slot;
+    end
+  endfunction
+
+endpackage
+
+module garfish_bpi_tb_gate_probe (
+  input wire gated_clock
+);
+
+  int id = -1;
+
+  initial id = garfish_bpi_tb_gates::enrol($sformatf("%m"));
+
+  always @(posedge gated_clock)
+    garfish_bpi_tb_gates::mark(id);
+
+endmodule
+
+bind ICGx2_ASAP7_75t_L garfish_bpi_tb_gate_probe u_gate_probe (.gated_clock(GCLK));
+
 module garfish_bpi_tb;
 
   // Register map
@@ -2546,6 +2697,287 @@ module garfish_bpi_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Clock gates against the tile schedule
+
+  import garfish_bpi_tb_gates::*;
+
+  localparam int SCHEDULE_LENGTH = 134;
+  localparam int FMA_OPERATIONS  = 110;
+  localparam logic [63:0] ALL_TILE_GATES = (64'h1 << SLOTS) - 64'h1;
+
+  // The gates see a core reset after the synchronizer (2), the port step (1),
+  // the spine registers (3) and one gated edge (1)
+  localparam int GATE_RESET_DELAY = 7;
+
+  // Phase of a tile as its gates show it
+  localparam int TILE_UNKNOWN = 0;
+  localparam int TILE_IDLE    = 1;
+  localparam int TILE_RUNNING = 2;
+  localparam int TILE_HELD    = 3;
+
+  bit          gate_visible       [MAX_TILES] = '{default: 1'b0};
+  int          gate_phase         [MAX_TILES] = '{default: TILE_UNKNOWN};
+  longint      gate_load_edge     [MAX_TILES];
+  bit          gate_root_before   [MAX_TILES] = '{default: 1'b0};
+  bit          gate_wake_open     [MAX_TILES] = '{default: 1'b0};
+  logic [3:0]  gate_issue_history [MAX_TILES][2];
+  int          gate_issues        [MAX_TILES];
+  logic [5:0]  gate_captured      [MAX_TILES];
+  bit          gate_reset_seen    [MAX_TILES] = '{default: 1'b0};
+  logic [63:0] gate_reset_missing [MAX_TILES] = '{default: '0};
+  logic [MAX_TOP_GATES-1:0] gate_top_reset_missing = '0;
+  bit          gate_started       = 1'b0;
+  bit          gate_in_reset      = 1'b0;
+  int          gate_jobs          = 0;
+  int          gate_resets        = 0;
+
+  // Loop bounds in variables keep Verilator from unrolling the loops, which
+  // would multiply the build time
+  int          gate_tiles         = MAX_TILES;
+  int          gate_slots         = SLOTS;
+
+  // Edges after the load edge (end of schedule cycle e - 1) at which the
+  // divide unit works: read cycle R to R + 9 of each operation
+  function automatic bit divide_open(int edge_number);
+    int reads [7] = '{39, 53, 62, 95, 104, 113, 122};
+    foreach (reads[i])
+      if (edge_number >= reads[i] + 1 && edge_number <= reads[i] + 10)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // sqrt(D), u1 and u2 are written to the register space
+  function automatic bit divide_write(int edge_number);
+    return edge_number == 50 || edge_number == 64 || edge_number == 73;
+  endfunction
+
+  // u1, u2, t1, v1, t2 and v2 are captured in their write cycles
+  function automatic bit capture_edge(int edge_number);
+    return edge_number == 64 || edge_number == 73 || edge_number == 106 || edge_number == 115
+        || edge_number == 124 || edge_number == 133;
+  endfunction
+
+  function automatic string tile_gate_name(int slot);
+    if (slot == ROOT)
+      return "root gate";
+    if (slot == DIVIDE)
+      return "divide unit gate";
+    if (slot >= FMA0 && slot < ENTRY)
+      return $sformatf("FMA pipe %0d %s gate", (slot - FMA0) / 4,
+                       (slot - FMA0) % 4 == 0 ? "operand" : (slot - FMA0) % 4 == 3 ? "result"
+                       : $sformatf("stage %0d", (slot - FMA0) % 4));
+    if (slot >= ENTRY && slot < WORD)
+      return $sformatf("register-file entry r%0d gate", slot - ENTRY);
+    if (slot >= WORD && slot < JOB)
+      return $sformatf("operand word %0d gate", slot - WORD);
+    if (slot == JOB)
+      return "result unit job gate";
+    if (slot >= CAPTURE && slot < RESULT)
+      return $sformatf("capture %0d gate", slot - CAPTURE + 1);
+    return "result register gate";
+  endfunction
+
+  function automatic int first_set(logic [63:0] bits);
+    for (int i = 0; i < 64; i++)
+      if (bits[i])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void gate_fail(int tile, string message);
+    fail($sformatf("clock gate: tile %0d %s", tile, message));
+  endfunction
+
+  function automatic void check_job_edge(int tile, logic [63:0] fired, int writes);
+    int edge_number;
+    int base;
+    int due;
+    edge_number = int'(core_cycle - gate_load_edge[tile]);
+    if (!fired[ROOT])
+      gate_fail(tile, $sformatf("root gate closed in schedule cycle %0d", edge_number - 1));
+    if (fired[DIVIDE] != divide_open(edge_number))
+      gate_fail(tile, $sformatf("divide unit gate %s in schedule cycle %0d", fired[DIVIDE] ? "open" : "closed",
+                                edge_number - 1));
+
+    // Stage k of a pipe loads k cycles after its operand flops, the port writes after stage 3
+    due = int'(divide_write(edge_number));
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      base = pipe == 0 ? FMA0 : FMA1;
+      for (int k = 1; k <= 3; k++)
+        if (fired[base + k] != gate_issue_history[tile][pipe][k - 1])
+          gate_fail(tile, $sformatf("%s %s in schedule cycle %0d, operand gate %s %0d cycles before",
+                                    tile_gate_name(base + k), fired[base + k] ? "open" : "closed", edge_number - 1,
+                                    gate_issue_history[tile][pipe][k - 1] ? "open" : "closed", k));
+      due += int'(gate_issue_history[tile][pipe][3]);
+      gate_issue_history[tile][pipe] = {gate_issue_history[tile][pipe][2:0], fired[base]};
+      gate_issues[tile] += int'(fired[base]);
+    end
+    if (writes != due)
+      gate_fail(tile, $sformatf("%0d register-file and operand word gates open in schedule cycle %0d, %0d writes due",
+                                writes, edge_number - 1, due));
+
+    // Result unit
+    if (fired[JOB])
+      gate_fail(tile, $sformatf("result unit job gate open in schedule cycle %0d", edge_number - 1));
+    for (int j = 0; j < 6; j++)
+      if (fired[CAPTURE + j]) begin
+        if (!capture_edge(edge_number) || gate_captured[tile][j])
+          gate_fail(tile, $sformatf("%s open in schedule cycle %0d", tile_gate_name(CAPTURE + j), edge_number - 1));
+        gate_captured[tile][j] = 1'b1;
+      end
+    if (fired[RESULT] != (edge_number == SCHEDULE_LENGTH))
+      gate_fail(tile, $sformatf("result register gate %s in schedule cycle %0d", fired[RESULT] ? "open" : "closed",
+                                edge_number - 1));
+
+    if (edge_number == SCHEDULE_LENGTH) begin
+      if (gate_issues[tile] != FMA_OPERATIONS)
+        gate_fail(tile, $sformatf("%0d FMA operand loads in a job, the schedule has %0d operations",
+                                  gate_issues[tile], FMA_OPERATIONS));
+      if (gate_captured[tile] != 6'b111111)
+        gate_fail(tile, $sformatf("capture gates opened %06b in a job", gate_captured[tile]));
+      gate_jobs++;
+      gate_phase[tile] = TILE_HELD;
+    end
+  endfunction
+
+  // Core edges since core_rst_n was last low. A reset that falls between
+  // a wake and its load cancels the load, which is no fault of the gate.
+  int gate_since_reset_pin = 1000;
+
+  function automatic void check_tile_gates(int tile, logic [63:0] fired);
+    int entries;
+    int words;
+    logic [63:0] leaf;
+    entries = $countones(fired[ENTRY +: 16]);
+    words = $countones(fired[WORD +: 19]);
+
+    // Reset opens every gate, while a job writes at most three addresses a
+    // cycle. Nothing is known of a tile before its first reset.
+    if (entries > 3) begin
+      gate_phase[tile] = TILE_IDLE;
+      gate_reset_seen[tile] = 1'b1;
+      gate_wake_open[tile] = 1'b0;
+    end else if (gate_phase[tile] != TILE_UNKNOWN && words == 19) begin
+      // Load: the root gate opened a cycle earlier and no unit works yet
+      leaf = fired & ~((64'h1 << ROOT) | (64'h1 << JOB) | (((64'h1 << 19) - 64'h1) << WORD));
+      if (gate_phase[tile] == TILE_RUNNING)
+        gate_fail(tile, "loaded while running");
+      if (!gate_root_before[tile])
+        gate_fail(tile, "root gate closed in the cycle before the load");
+      if (!fired[ROOT] || !fired[JOB])
+        gate_fail(tile, "root or result unit job gate closed in the load cycle");
+      if (leaf != 0)
+        gate_fail(tile, $sformatf("%s open in the load cycle", tile_gate_name(first_set(leaf))));
+      gate_phase[tile] = TILE_RUNNING;
+      gate_load_edge[tile] = core_cycle;
+      gate_issue_history[tile][0] = '0;
+      gate_issue_history[tile][1] = '0;
+      gate_issues[tile] = 0;
+      gate_captured[tile] = '0;
+      gate_wake_open[tile] = 1'b0;
+    end else if (gate_phase[tile] == TILE_RUNNING) begin
+      check_job_edge(tile, fired, entries + words);
+    end else if (gate_phase[tile] != TILE_UNKNOWN) begin
+      // Holding a result or idle: only the root gate may open, and an idle
+      // tile opens it only in the cycle before a load
+      leaf = fired & ~(64'h1 << ROOT);
+      if (leaf != 0)
+        gate_fail(tile, $sformatf("%s open while the tile runs no job", tile_gate_name(first_set(leaf))));
+      if (gate_phase[tile] == TILE_IDLE && gate_wake_open[tile] && gate_since_reset_pin > 8)
+        gate_fail(tile, "root gate opened while idle, and no load followed");
+      if (gate_phase[tile] == TILE_HELD && !fired[ROOT])
+        gate_phase[tile] = TILE_IDLE;
+      gate_wake_open[tile] = gate_phase[tile] == TILE_IDLE && fired[ROOT];
+    end
+    gate_root_before[tile] = fired[ROOT];
+  endfunction
+
+  // Reset is ORed into every enable, so every gate passes every edge once
+  // the reset has reached it
+  function automatic void check_reset_gates();
+    if (core_low_count > GATE_RESET_DELAY) begin
+      if (!gate_in_reset)
+        gate_resets++;
+      gate_in_reset = 1'b1;
+      for (int t = 0; t < gate_tiles; t++)
+        if (gate_visible[t])
+          gate_reset_missing[t] |= tile_present[t] & ~tile_fired[t];
+      gate_top_reset_missing |= top_present & ~top_fired;
+      return;
+    end
+    if (!gate_in_reset)
+      return;
+    gate_in_reset = 1'b0;
+    for (int t = 0; t < gate_tiles; t++) begin
+      for (int slot = 0; slot < gate_slots; slot++)
+        if (gate_reset_missing[t][slot])
+          gate_fail(t, $sformatf("%s missed edges in a core reset of %0d cycles", tile_gate_name(slot), core_last_low));
+      gate_reset_missing[t] = '0;
+    end
+    for (int g = 0; g < top_count; g++)
+      if (gate_top_reset_missing[g])
+        fail($sformatf("clock gate: %s missed edges in a core reset of %0d cycles", top_name[g], core_last_low));
+    gate_top_reset_missing = '0;
+  endfunction
+
+  function automatic void check_gates();
+    if (!gate_started) begin
+      gate_started = 1'b1;
+      locate_gates();
+      for (int t = 0; t < gate_tiles; t++)
+        gate_visible[t] = tile_present[t] == ALL_TILE_GATES;
+    end
+    // A tile is followed only from the first reset that has surely reached
+    // it, because a random start state can open its gates before that
+    if (!core_rst_n)
+      gate_since_reset_pin = 0;
+    else if (gate_since_reset_pin < 1000)
+      gate_since_reset_pin++;
+    if (core_checks_on && !run_finished) begin
+      check_reset_gates();
+      for (int t = 0; t < gate_tiles; t++)
+        if (gate_visible[t] && gate_resets != 0)
+          check_tile_gates(t, tile_fired[t]);
+    end
+    for (int t = 0; t < gate_tiles; t++)
+      tile_fired[t] = '0;
+    top_fired = '0;
+  endfunction
+
+  initial
+    forever begin
+      @(core_driven);
+      check_gates();
+    end
+
+  function automatic void summarize_gates();
+    int visible;
+    string problem;
+    visible = 0;
+    problem = "";
+    for (int t = 0; t < gate_tiles; t++)
+      if (gate_visible[t])
+        visible++;
+    for (int t = 0; t < num_tiles && t < gate_tiles; t++) begin
+      if (visible != 0 && !gate_visible[t])
+        problem = $sformatf("tile %0d has %0d of its %0d clock gates", t, $countones(tile_present[t]), SLOTS);
+      else if (gate_visible[t] && !gate_reset_seen[t])
+        problem = $sformatf("tile %0d clock gates never saw a reset", t);
+    end
+    if (unknown_gate != "")
+      problem = $sformatf("clock gate %s is not known to the bench", unknown_gate);
+    else if (visible != 0 && gate_jobs == 0)
+      problem = "no job was checked against the clock gates";
+    if (visible == 0)
+      $display("clock gates: %0d of the top, none in the tiles (gate-level tiles), tile checks not run", top_count);
+    else
+      $display("clock gates: %0d of the top, %0d in each of %0d tiles, %0d jobs checked, %0d core resets",
+               top_count, SLOTS, visible, gate_jobs, gate_resets);
+    if (problem != "")
+      fail(problem);
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Main
 
   function automatic void initialize();
@@ -2699,6 +3131,7 @@ module garfish_bpi_tb;
       "stress":       test_stress();
       default:        test_fairness();
     endcase
+    summarize_gates();
     finish_run();
   end
 
