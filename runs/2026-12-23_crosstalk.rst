@@ -115,3 +115,27 @@ Not covered
   setup change at SS fell from 83 to 35 ps, so most of the estimate, but
   not all, comes from the extracted couplings. The SRAM's typical-only
   timing view stands under the hold figures at its pins.
+
+On the planned clock trunk
+--------------------------
+
+The same estimate on ``top-route-8`` (``make crosstalk-top`` on its
+build), in ps, coupling off / on:
+
+=======  ======  ================  ===============
+Corner   Group   Setup             Hold
+=======  ======  ================  ===============
+SS       spine   +156.8 / -25.3    +19.1 / -24.8
+SS       result  +102.7 / -135.0   +29.5 / -20.2
+SS       all     +91.6 / -135.0    +19.1 / -24.8
+FF       spine   +466.5 / +417.1   +11.2 / -6.4
+FF       result  +310.2 / +278.3   +13.3 / +5.2
+FF       all     +270.1 / +238.8   +10.9 / -6.4
+=======  ======  ================  ===============
+
+With coupling on, 34 endpoints miss setup at SS, most of them the enables
+of the spine's and the result path's clock gates, whose clocks the trunk
+delivers about 250 ps ahead of their registers, and 45 miss hold at SS,
+on scan paths into the job queue. None of this is a sign-off check, and
+nothing was repaired. The estimate is worse than on ``top-route-7``
+because the gating checks now have less time.
