@@ -45,65 +45,6 @@ The following port rules are checked all the time:
   read wait. Outside a reset it is therefore never low for two cycles in a
   row, and never low when no job has been in the block for three cycles.
 
-Clock gates
-~~~~~~~~~~~
-
-Whether a clock gate closes does not show at the ports, so for this check
-alone the bench looks inside the design. A probe is bound to every ICG
-cell and records the edges that its gated clock passes. The gates of a
-tile are told apart by their instance names (``u_root_gate``,
-``u_divsqrt``, ``u_fma0.u_stage1_gate``, ``u_regfile.g_entry[5]`` and so
-on), which the RTL and the flattened builds of the mutant check share. The
-bench still drives the design through its ports only.
-
-The bench follows each tile through its gates from the first core reset
-that has reached the tiles, since a random start state can open gates
-before it. A reset shows as more than three register-file gates open on
-one edge, and a load as all 19 operand word gates open on one edge. Counting the load edge as edge 0, edge e ends
-schedule cycle e - 1. From these edges and the specification's schedule
-the following must hold in every run:
-
-===========================  ================================================
-Gate                         Passes an edge
-===========================  ================================================
-root                         on the edge before each load (the wake), on
-                             every edge of the schedule and while the result
-                             is held. An idle tile opens it only on the edge
-                             before a load, unless ``core_rst_n`` falls
-                             within 8 edges and cancels that load.
-divide unit                  at the end of read cycle R and of R + 1 to R + 9
-                             of each divide and square root, with R = 39, 53,
-                             62, 95, 104, 113 and 122 (66 edges a job), and
-                             at no other time
-FMA stage k (1, 2, result)   exactly k cycles after its pipe's operand gate
-FMA operand, both pipes      110 times a job
-register-file entries and    on each edge of a job, as many as there are
-operand words together       writes due: one for each FMA operand load four
-                             cycles earlier, and one in cycles 49, 63 and 72
-                             for sqrt(D), u1 and u2. At the load edge all 19
-                             operand words and no entry.
-result unit                  the job gate on the load edge only, each capture
-                             gate once a job in cycle 63, 72, 105, 114, 123
-                             or 132, the result register gate in cycle 133
-any gate but the root        never while the tile holds no job or holds its
-                             result
-every gate, tile and top     every edge of a core reset from the eighth edge
-                             with ``core_rst_n`` low until it rises (DR-3).
-                             The reset needs seven edges to reach the gates.
-===========================  ================================================
-
-A run also fails if a tile has only some of its 53 gates, if a gate
-belongs to no known unit, if a tile never shows a reset or if no job was
-checked. The run prints the number of gates found, of jobs checked and of
-core resets.
-
-The sign-off command's gate-level runs flatten every cell into nets with
-generated names, so no probe is found in a gate-level tile. There the run
-prints that the tile checks were not run and judges the top's own gates
-only in reset. In the top's netlist the tiles stay RTL, so the tile checks
-run and the top's gates are not seen. The check is therefore judged in the
-RTL runs of the bench, coverage and mutant checks.
-
 Runs
 ----
 
