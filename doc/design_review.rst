@@ -207,8 +207,12 @@ run that covers it. Bench runs are named by their plusargs
      - No test checks that a clock gate ever closes; seven mutant
        survivors were power-only.
      - medium
-     - A clock-gating checker in the bench.
-     - Every bench run; the mutant check (``runs/2026-12-22_mutants.rst``).
+     - Open. A checker that bound a probe to every clock-gate cell was
+       refused by the sign-off command's design check, which allows no
+       bench to reach inside the design, and the gates do not show at the
+       ports.
+     - None yet; the power-only survivors stay listed in
+       ``runs/2026-12-22_mutants.rst``.
    * - C-7
      - The resets at their minimum length were not tested in each cycle
        of a counter read for ``presetn``, nor in each cycle of a CTRL or
