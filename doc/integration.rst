@@ -211,17 +211,17 @@ of both levels.
 ==========================================  ================  ================  ============================
 Figure (ps)                                 SS                FF                Run
 ==========================================  ================  ================  ============================
-core_clk, mean at the port registers        530.4             318.2             ``top-route-7``, sign-off
-core_clk, port registers' largest distance  14.0              9.3               ``top-route-7``, sign-off
+core_clk, mean at the registers             455.1             302.6             ``top-route-8``, sign-off
+core_clk, port registers' largest distance  32.3              ..                ``top-route-8``, sign-off
 from that mean (limit 55.55)
-core_clk, top's registers                   508.5 to 553.2    303.3 to 332.0    ``top-route-7``
-core_clk, tiles' registers                  521.8 to 618.2    305.2 to 372.4    ``top-route-7``
-core_clk, SRAM clock pins                   431.7 to 563.0    258.8 to 331.2    ``top-route-7``
-core_clk, tiles' clock pins                 382.5 to 403.7    224.5 to 245.4    ``top-route-7``
+core_clk, top's registers                   386.5 to 498.3    267.3 to 328.2    ``top-route-8``
+core_clk, tiles' registers                  366.3 to 492.4    249.1 to 316.5    ``top-route-8``
+core_clk, SRAM clock pins                   392.6 to 501.8    239.9 to 302.1    ``top-route-8``
+core_clk, tiles' clock pins                 230.3 to 281.5    168.7 to 194.0    ``top-route-8``
 Tile insertion delay, mean                  181.7             107.7             ``2026-12-23_tile_route_3``,
                                                                                 sign-off
-pclk, mean at the port registers            76.0              44.2              ``top-route-7``, sign-off
-pclk, APB registers                         73.4 to 77.9      42.5 to 45.2      ``top-route-7``
+pclk, mean (flat session)                   69.8              42.9              ``top-route-8``
+pclk, APB registers                         67.9 to 71.8      41.7 to 44.1      ``top-route-8``
 ==========================================  ================  ================  ============================
 
 Arrivals are of the rising edge and count from the block's clock pin
@@ -261,12 +261,12 @@ requirement. In mode ``shift`` both clocks run at 10 ns and each port has
 4000 ps each way. Clock uncertainty is 33 ps for setup and 8 ps for hold.
 
 As an example, take ``job_valid`` at SS. The job queue's registers see the
-core_clk edge about 530 ps after it reaches the pin. If the traversal unit
+core_clk edge about 455 ps after it reaches the pin. If the traversal unit
 clocks its output register at that moment, it may spend up to 500 ps
 from that edge to the pin, and the block keeps the rest of the 1111 ps
 period. The block's worst setup path in sign-off starts at this pin and
-ends at the job queue's ready flop, with 102.4 ps of slack (run
-``top-route-7``). The plain way to meet the budgets is the one that the top
+ends at the job queue's ready flop, with 76.4 ps of slack (run
+``top-route-8``). The plain way to meet the budgets is the one that the top
 uses for its tiles: the core taps the block's ``core_clk`` pin earlier than
 the core's registers on these buses by the block's insertion delay.
 
