@@ -77,3 +77,40 @@ The first three were checked by hand: each mutation was applied to a copy
 of the RTL and the twelve bench runs, the tile's unit benches and, for the
 adder, the FMA unit bench with 180,000 more vectors aimed at that branch
 all passed on it.
+
+Proofs of the survivors
+-----------------------
+
+``make proofs`` (``tests/proofs``, part of ``make signoff``) compares the
+original and the mutated module at their outputs and passes only on a
+decided proof; each proof has a nearby bad case that must fail, and all
+of them do (151 s on 2 threads).
+
+=============================================  =========================================
+Survivor                                       Outcome
+=============================================  =========================================
+``force_infinity`` loaded in the other phase   proved (miter from reset, issues at least
+                                               9 cycles apart, which a separate proof
+                                               shows the sequencer keeps)
+``force_zero`` loaded in the wrong phase       proved the same way
+square-root ``below`` without quotient bit 3   proved by a sweep of all 2^24 square-root
+                                               significands
+rounding with ``least | below`` stuck at 1     square-root half proved by the same sweep;
+                                               divide half open (undecided after 18 min)
+pipe 0 issuing during reset                    open: a miter finds a difference on the
+                                               tile's result fields while result_valid
+                                               is 0 after two close resets, which the
+                                               top never reads
+read table default row (steps 128 to 255)      open, no test
+tile 0 as holder whatever the search start     open, no test yet; a directed case in the
+                                               collector's unit bench (tiles 0 and 7
+                                               candidates in one cycle, search from 0)
+                                               would kill it
+power-only survivors (clock gates)             open: no check of clock gating (a probe
+                                               inside the design is refused by the
+                                               sign-off command's design check)
+=============================================  =========================================
+
+The sweeps rest on one step read from the RTL and not checked with a
+tool: in square-root mode the rounding depends only on the low exponent
+bit and the fraction, and operand b is unused.
