@@ -38,3 +38,32 @@ passes in the working tree's runs.
 An earlier run of ``make signoff`` on commit 6426cec rebuilt the tile to
 SIGNOFF PASS and the top to GDS and was stopped during the top's
 sign-off step; the top then still failed ir.
+
+Clean checkout of 4bf16e5
+-------------------------
+
+``make signoff`` in a fresh clone of 4bf16e5 (planned trunk, ECO stage,
+views on sign-off's parasitics, survivor proofs) took 63 minutes::
+
+    pass  gds-tile
+    pass  signoff-tile
+    pass  tile-views
+    pass  gds-top
+    pass  top-views
+    FAIL  signoff-top (see build/signoff_signoff-top.log)
+    pass  flat-timing
+    pass  scan-tile
+    pass  scan-top
+    pass  xreset
+    pass  check-floorplan
+    pass  proofs
+    SIGNOFF PASS bpi_tile: 27 passed
+    SIGNOFF FAIL garfish_bpi (not signed off): 28 passed; failed: record
+
+The routed DEFs are byte for byte those of ``top-route-8`` and of the
+tile's run. The top's only failure is the ``record`` check, because
+``runs/signoff.csv`` held the figures of the withdrawn ``top-route-9``
+(cell area 6,754 um2, setup 133.3 ps, wire 1.297 m); this build reads
+6,550 um2, +76.4 ps and 1.245 m, as ``top-route-8`` did. The file now
+holds this run's figures; a run of the record check against it is still
+to be done.
