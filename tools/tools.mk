@@ -51,3 +51,6 @@ TOP_ROUTE_HOOK = tools/hooks/top_route.tcl
 TOP_TRUNK_HOOK = tools/hooks/clock_trunk.tcl
 # Coupling settings of the top's crosstalk estimate
 CROSSTALK_HOOK = tools/hooks/crosstalk.tcl
+
+# Tool settings sourced by the views script before the model is written
+VIEWS_HOOK = tools/hooks/views.tcl
