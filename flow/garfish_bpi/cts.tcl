@@ -317,6 +317,24 @@ if {[info exists env(TRUNK_HOOK)] && $env(TRUNK_HOOK) ne ""} {
   source $env(TRUNK_HOOK)
 }
 
+# Clock gates at one size
+# Synthesis and repair size the top's clock gates by their enables' timing,
+# from ICGx1 to ICGx8DC. The tree builder then hangs one or two levels of
+# buffers below a gate depending on its strength, which moved the job
+# queue's 960 registers from 50 to 180 ps behind their gates between two
+# builds of the same plan. Every gate gets the strongest cell and keeps it.
+set gate_master [$db findMaster $env(CLOCK_GATE_CELL)]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst findITerm GCLK] ne "NULL"} {
+    $inst swapMaster $gate_master
+    $inst setDoNotTouch 1
+    incr gates
+  }
+}
+puts "clock gates: $gates set to $env(CLOCK_GATE_CELL)"
+detailed_placement
+
 # tree below the taps
 # The trunk's own nets are held, so the tree builder works below the taps.
 # It reads each tile's insertion delay from its timing model and the time
