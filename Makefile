@@ -51,6 +51,7 @@ help:
 	@echo "make scan-tile | scan-top | xreset   own scan shift and four-state reset checks"
 	@echo "make test-tile-unit | test-top-unit | test-sequencer   unit testbenches"
 	@echo "make bench-sim        the top-level bench in the four-state simulator"
+	@echo "make gating-check | gating-mutants   clock gates against the schedule, and its mutants"
 	@echo "make signoff          both levels to GDS, sign-off and the own checks"
 	@echo "make crosstalk-top    crosstalk estimate of the routed top at SS and FF"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"

@@ -296,6 +296,72 @@ cycles with the completing edge). A read that completes within that time
 of the reset's falling edge may still return the count; any later one
 must end with ``apb_pslverr``.
 
+Clock gates
+-----------
+
+Whether a clock gate closes does not show at the ports, and the sign-off
+command's design check refuses a bench that looks inside the design. Clock
+gating is therefore judged by an own check outside the sign-off bench, run
+by ``make gating-check``. It builds the unchanged bench in Verilator together
+with ``tests/gating``, which binds a probe to every ``ICGx2_ASAP7_75t_L``
+cell and a checker to the bench. Each probe records the edges that its gated
+clock passes, and the checker reads the bench's cycle and reset counts
+through its ports. The bench still drives the design through its ports
+only. The gates of a tile are told apart by their instance names
+(``u_root_gate``, ``u_divsqrt``, ``u_fma0.u_stage1_gate``,
+``u_regfile.g_entry[5]`` and so on). The check makes all twelve runs above
+at 1.111 ns.
+
+The checker follows each tile through its gates from the first core reset
+that has reached the tiles, since a random start state can open gates
+before it. A reset shows as more than three register-file gates open on one
+edge, and a load as all 19 operand word gates open on one edge. Counting the
+load edge as edge 0, edge e ends schedule cycle e - 1. From these edges and
+the specification's schedule the following must hold in every run:
+
+===========================  ================================================
+Gate                         Passes an edge
+===========================  ================================================
+root                         on the edge before each load (the wake), on
+                             every edge of the schedule and while the result
+                             is held. An idle tile opens it only on the edge
+                             before a load, unless ``core_rst_n`` falls
+                             within 8 edges and cancels that load.
+divide unit                  at the end of read cycle R and of R + 1 to R + 9
+                             of each divide and square root, with R = 39, 53,
+                             62, 95, 104, 113 and 122 (66 edges a job), and
+                             at no other time
+FMA stage k (1, 2, result)   exactly k cycles after its pipe's operand gate
+FMA operand, both pipes      110 times a job
+register-file entries and    on each edge of a job, as many as there are
+operand words together       writes due: one for each FMA operand load four
+                             cycles earlier, and one in cycles 49, 63 and 72
+                             for sqrt(D), u1 and u2. At the load edge all 19
+                             operand words and no entry.
+result unit                  the job gate on the load edge only, each capture
+                             gate once a job in cycle 63, 72, 105, 114, 123
+                             or 132, the result register gate in cycle 133
+any gate but the root        never while the tile holds no job or holds its
+                             result
+every gate, tile and top     every edge of a core reset from the eighth edge
+                             with ``core_rst_n`` low until it rises (DR-3).
+                             The reset needs seven edges to reach the gates.
+===========================  ================================================
+
+A run also fails if a tile has only some of its 53 gates, if a gate belongs
+to no known unit, if no tile gate is found, if a tile never shows a reset or
+if no job was checked. Each run prints a ``clock gates:`` line with the
+gates found, the jobs checked and the core resets, then ``GATING PASS`` or
+``GATING FAIL`` with the reason. The check passes only if every run ends
+with ``BENCH PASS`` and ``GATING PASS`` and prints no ``GATING FAIL`` line. A
+failed build, a crash or a run that takes more than 900 s fails it.
+
+``make gating-mutants`` shows that the check catches a bad design. It
+applies each patch in ``tests/gating/mutants`` to its own copy of the RTL,
+one for each power-only survivor of the mutant check, builds the check on
+that copy and requires at least one run to print ``GATING FAIL``. It first
+runs ``make gating-check`` on the unchanged RTL, which must pass.
+
 Layout checks
 -------------
 

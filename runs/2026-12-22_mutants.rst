@@ -106,11 +106,79 @@ tile 0 as holder whatever the search start     open, no test yet; a directed cas
                                                collector's unit bench (tiles 0 and 7
                                                candidates in one cycle, search from 0)
                                                would kill it
-power-only survivors (clock gates)             open: no check of clock gating (a probe
-                                               inside the design is refused by the
-                                               sign-off command's design check)
+power-only survivors (clock gates)             caught by the own clock-gating check
+                                               (below), outside the sign-off bench
 =============================================  =========================================
 
 The sweeps rest on one step read from the RTL and not checked with a
 tool: in square-root mode the rounding depends only on the low exponent
 bit and the fraction, and operand b is unused.
+
+Power-only survivors under the clock-gating check
+-------------------------------------------------
+
+The sign-off command's design check refuses a bench that looks inside the
+design, so the clock-gate checker left the bench and became an own check,
+``make gating-check`` (test plan, Clock gates). It builds the unchanged
+bench in Verilator with a probe bound to every clock-gate cell and makes
+the twelve runs. ``make gating-mutants`` then applies each power-only
+survivor as a source patch from ``tests/gating/mutants`` to a copy of the
+RTL and requires the check to fail. The top's survivors sat in one tile
+instance, so their patches add a parameter that puts the change in that
+tile alone. The tile's survivors go into every tile, as in the tile's own
+mutant check.
+
+The check passes on the unchanged RTL in all twelve runs, with 16 gates in
+the top and 53 in each of the 16 tiles. The runs check 9,890 jobs against
+the gates and see 234 core resets, 143 of them in ``reset_core`` and 80 in
+``reset_both``. Every survivor fails the check in all twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Survivor
+     - Patch
+     - First failure in the ``directed`` run
+   * - west spine's wake for tile 0 stuck at 0
+     - ``spine_wake_tile0``
+     - ``tile 0 root gate closed in the cycle before the load`` at tile 0's first load (core cycle 2,597)
+   * - tile 9's root gate always open
+     - ``root_gate_open_tile9``
+     - ``tile 9 root gate opened while idle, and no load followed`` right after the first reset
+   * - tile 2's divide unit gate always open
+     - ``divide_gate_open_tile2``
+     - ``tile 2 divide unit gate open while the tile runs no job``
+   * - operand word 12 of tile 13 without its reset term
+     - ``word12_gate_reset_tile13``
+     - ``tile 13 operand word 12 gate missed edges in a core reset of 45 cycles``
+   * - register-file entry r1 without its reset term
+     - ``entry1_gate_reset``
+     - ``tile 0 register-file entry r1 gate missed edges in a core reset of 45 cycles``, and the same in every tile
+   * - pipe 1's first-stage gate without its reset term
+     - ``fma1_stage1_gate_reset``
+     - ``tile 0 FMA pipe 1 stage 1 gate missed edges in a core reset of 45 cycles``, and the same in every tile
+   * - pipe 0's ``stage1_valid`` stuck at 1
+     - ``fma0_stage1_valid_high``
+     - ``tile 0 FMA pipe 0 stage 2 gate open while the tile runs no job``, and the same in every tile
+
+The reset-term survivors fail at every core reset, so the count of
+failures equals the resets seen (234 for the single gate of tile 13, 3,744
+for the gates in all 16 tiles).
+
+=======================  ==============================================  ==========
+Command                  Result                                          Wall time
+=======================  ==============================================  ==========
+``make gating-check``    ``GATING PASS 12 runs``                         130 to 134 s
+``make gating-mutants``  ``GATING PASS all 7 mutants caught``, with      17.7 min
+                         ``make gating-check`` first
+=======================  ==============================================  ==========
+
+The Verilator build takes 111 to 120 s of each check on 4 threads, and the
+twelve runs 16 s together. The check was also seen to fail when it cannot
+judge: on an empty RTL folder (``no RTL``) and on a copy of the RTL whose
+``clock_gate`` holds a latch instead of the cell, where every run ends with
+``BENCH PASS`` and ``GATING FAIL no tile clock gate found``.
+
+The check runs on the RTL only. It is not part of ``make signoff`` or
+``make ci`` yet, and the four-state simulator does not run it.
