@@ -4,6 +4,9 @@
 
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 
+# More flags of the sign-off command at both levels, --release for a release
+SIGNOFF_FLAGS ?=
+
 # The top is built on the routed tile's views, and the scan shift runs on
 # the final netlists.
 SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_TREE=1 \
@@ -11,7 +14,7 @@ SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_T
   SCAN_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 
 SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing \
-  scan-tile scan-top xreset check-floorplan proofs
+  scan-tile scan-top xreset check-floorplan proofs gating-check
 
 .PHONY: signoff
 

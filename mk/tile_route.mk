@@ -64,4 +64,4 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
 
 # The configuration reads the tile's files from build/, the default BUILD.
 signoff-tile: $(TILE_BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -99,7 +99,7 @@ $(TOP_VIEWS)/garfish_bpi_%.lib: $(STAMPS)/top_views.sha | $(TOP_VIEWS)/garfish_b
 $(TOP_VIEWS)/garfish_bpi.lef: $(TOP_VIEWS)/garfish_bpi_ss.lib
 
 signoff-top: $(TOP_BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Flat timing: the top's and every tile's routed netlist and parasitics,
 # one session for each mode and corner
