@@ -49,7 +49,7 @@ help:
 	@echo "make tile-views       the tile's LEF and Liberty for the top"
 	@echo "make synth-top | floorplan-top | place-top"
 	@echo "make scan-tile | scan-top | xreset   own scan shift and four-state reset checks"
-	@echo "make test-tile-unit | test-top-unit | test-sequencer   unit testbenches"
+	@echo "make test-tile-unit | test-top-unit | test-sequencer | test-unit-mutants   unit testbenches"
 	@echo "make bench-sim        the top-level bench in the four-state simulator"
 	@echo "make gating-check | gating-mutants   clock gates against the schedule, and its mutants"
 	@echo "make signoff          both levels to GDS, sign-off and the own checks"

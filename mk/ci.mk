@@ -7,7 +7,7 @@ SIGNOFF_THREADS ?= 6
 
 .PHONY: ci ci-bench ci-early early-tile early-top check-floorplan
 
-ci: model ci-bench bench-sim gating-check equiv-tile ci-early check-floorplan xreset scan-tile
+ci: model ci-bench bench-sim gating-check test-top-unit test-unit-mutants equiv-tile ci-early check-floorplan xreset scan-tile
 
 ci-bench:
 	$(SIGNOFF) run signoff/garfish_bpi.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)

@@ -1,4 +1,4 @@
-# Proofs that mutant survivors change no output
+# Proofs of what mutant survivors change
 
 .PHONY: proofs
 

@@ -83,8 +83,10 @@ Proofs of the survivors
 
 ``make proofs`` (``tests/proofs``, part of ``make signoff``) compares the
 original and the mutated module at their outputs and passes only on a
-decided proof; each proof has a nearby bad case that must fail, and all
-of them do (151 s on 2 threads).
+decided outcome. Each proof has a nearby bad case that must fail, and all
+of them do (409 s with at most four threads, on a shared machine).
+``make test-unit-mutants`` shows each unit test that answers a survivor
+failing on its mutant (5 s).
 
 =============================================  =========================================
 Survivor                                       Outcome
@@ -95,24 +97,67 @@ Survivor                                       Outcome
 ``force_zero`` loaded in the wrong phase       proved the same way
 square-root ``below`` without quotient bit 3   proved by a sweep of all 2^24 square-root
                                                significands
-rounding with ``least | below`` stuck at 1     square-root half proved by the same sweep;
-                                               divide half open (undecided after 18 min)
-pipe 0 issuing during reset                    open: a miter finds a difference on the
-                                               tile's result fields while result_valid
-                                               is 0 after two close resets, which the
-                                               top never reads
-read table default row (steps 128 to 255)      open, no test
-tile 0 as holder whatever the search start     open, no test yet; a directed case in the
-                                               collector's unit bench (tiles 0 and 7
-                                               candidates in one cycle, search from 0)
-                                               would kill it
+rounding with ``least | below`` stuck at 1     square-root half proved by the same sweep,
+                                               divide half by a sweep of all 76,236,820
+                                               significand pairs with an exact quotient
+                                               (``quotient_tie_always``, 94 s)
+pipe 0 issuing during reset                    real difference, listed: after a load in
+                                               the last reset cycle, a reset soon after
+                                               changes the result fields while
+                                               ``result_valid`` is 0
+                                               (``issue_in_reset_fields``, 11 s), and no
+                                               job result (``issue_after_reset``)
+read table default row (steps 128 to 255)      real difference, listed: a reset in steps
+                                               128 to 134 changes the result fields for a
+                                               cycle while ``result_valid`` is 0
+                                               (``default_addend_fields``, 14 s), and no
+                                               job result (``default_addend_at_issue``)
+tile 0 as holder whatever the search start     killed by the collector's unit test
+                                               ``holder_after_tile_0``, still a survivor
+                                               of the top-level bench
 power-only survivors (clock gates)             caught by the own clock-gating check
                                                (below), outside the sign-off bench
 =============================================  =========================================
 
+The two sequencer mutants do show at the tile's ports, which corrects the
+tile section above. The specification gives ``result_hit``, ``result_t``,
+``result_u`` and ``result_v`` no value while ``result_valid`` is 0
+(section Tile ports), and the mutant check counts every output in every
+cycle, so both stay survivors of the check with no test that could fail.
+The pipe 0 difference was found by a miter of the whole tile, run by hand,
+that held every reset for at least 8 cycles and failed in its 16th cycle
+(``dprove`` found it by simulation after 180 s). A replay of its inputs on
+both tiles, in a scratch bench that is not kept, gives:
+
+.. code-block:: text
+
+   frame  9 req 0 wake 0 load 1 rst 0 | idle 1/1 valid 0/0 ... hit 0/0 t 00000000/00000000
+   frame 15 req 0 wake 1 load 1 rst 1 | idle 1/1 valid 0/0 ... hit 0/1 t 00000000/3da5d30d DIFF
+
+Loads in and right after the first reset change the read values, pipe 0
+runs its stray operation on them, and the second reset copies its result
+into the capture and result registers. The twin bench repeats this with
+40-cycle resets. Without a load in the last reset cycle it finds no
+difference for this mutant, because the stray operation then reads the
+values that the pipe already worked on in reset. A miter of the whole tile
+with the result fields masked by ``result_valid`` stayed undecided after
+10 minutes for this mutant.
+
+The holder mutant needs tiles 0 and 7 to become candidates in the same
+cycle with the search starting after tile 0. The top bench cannot give
+that, because its loads are at least two cycles apart, so the mutant check
+still counts it as a survivor.
+
 The sweeps rest on one step read from the RTL and not checked with a
-tool: in square-root mode the rounding depends only on the low exponent
-bit and the fraction, and operand b is unused.
+tool: the rounding depends only on the low exponent bit and the fraction
+for a square root, and only on the two fractions for a divide. The divide
+sweep also rests on the divide unit's remainder being zero only for an
+exact quotient, which its unit test and the bench check.
+
+Checking the proofs again showed that the two ``force_*`` bad inputs with
+issues one cycle early had failed only because the looser environment was
+applied to the mutant alone. Applied to both sides they hold, so the bad
+inputs now let issues through two cycles early, and fail.
 
 Power-only survivors under the clock-gating check
 -------------------------------------------------
@@ -180,5 +225,5 @@ judge: on an empty RTL folder (``no RTL``) and on a copy of the RTL whose
 ``clock_gate`` holds a latch instead of the cell, where every run ends with
 ``BENCH PASS`` and ``GATING FAIL no tile clock gate found``.
 
-The check runs on the RTL only. It is not part of ``make signoff`` or
-``make ci`` yet, and the four-state simulator does not run it.
+The check runs on the RTL only, in ``make signoff`` and in CI. The
+four-state simulator does not run it.

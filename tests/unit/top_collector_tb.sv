@@ -84,6 +84,8 @@ module top_collector_tb;
   int max_wait = 0;
   int max_ahead = 0;
   int served [2][HALF];
+  int delivered_at [2][HALF];
+  logic [HALF-1:0] offer [2] = '{'0, '0};
 
   function automatic void check(input bit condition, input string message);
     if (!condition) begin
@@ -119,6 +121,7 @@ module top_collector_tb;
       check(int'(res_result[95:64]) == expected_sequence[h][j],
             $sformatf("half %0d tile %0d: result %0d, expected %0d", h, j, res_result[95:64], expected_sequence[h][j]));
       expected_sequence[h][j]++;
+      delivered_at[h][j] = delivered_count;
       delivered_count++;
     end
   end
@@ -153,7 +156,8 @@ module top_collector_tb;
           end
         end else if (gap > 0) begin
           gap--;
-        end else if (produce > 0) begin
+        end else if (produce > 0 || offer[h][j]) begin
+          offer[h][j] = 1'b0;
           result_valid[h][j] <= 1'b1;
           result[h][j] <= {1'(h), 1'b0, 6'(j), 1'b0, 32'(sequence_number[h][j]), 64'd0};
           waiting[h][j] = 0;
@@ -182,6 +186,26 @@ module top_collector_tb;
     for (int h = 0; h < 2; h++)
       for (int j = 0; j < HALF; j++)
         check(served[h][j] > 0, $sformatf("half %0d tile %0d never served", h, j));
+  endtask
+
+  task automatic offer_and_wait(input int j);
+    int previous;
+    previous = served[0][j];
+    offer[0][j] = 1'b1;
+    for (int cycle = 0; cycle < 100 && served[0][j] == previous; cycle++)
+      @(negedge clk);
+    check(served[0][j] != previous, $sformatf("west tile %0d not taken", j));
+  endtask
+
+  // West half only, with res_ready low the four results fill both output
+  // buffer entries, the centre and the re-timing register.
+  task automatic wait_as_candidates(input logic [HALF-1:0] tiles);
+    ready_percent = 0;
+    repeat (4) offer_and_wait(5);
+    offer[0] = tiles;
+    repeat (3 * PATIENCE) @(negedge clk);
+    ready_percent = 100;
+    repeat (60) @(negedge clk);
   endtask
 
   initial begin
@@ -213,6 +237,17 @@ module top_collector_tb;
     $display("no back-pressure, one result per job: longest wait %0d cycles (bound %0d)", max_wait, LONGEST);
     check(max_wait <= LONGEST, "wait without back-pressure");
     finish_test("wait_without_back_pressure", start_failures);
+
+    // Tile 0 is the holder once, then tiles 0 and 7 become candidates in the
+    // same cycle. Round-robin after tile 0, tile 7 must be the holder.
+    start_failures = failures;
+    gap_least = 0;
+    gap_limit = 0;
+    wait_as_candidates(HALF'(1));
+    wait_as_candidates({1'b1, (HALF - 2)'(0), 1'b1});
+    check(delivered_count == produced, $sformatf("produced %0d, delivered %0d", produced, delivered_count));
+    check(delivered_at[0][HALF - 1] < delivered_at[0][0], "west tile 0 served ahead of the next candidate after it");
+    finish_test("holder_after_tile_0", start_failures);
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     $finish;
