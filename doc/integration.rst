@@ -302,6 +302,37 @@ clock pin and so include the insertion delay, which is why the core's
 constraints need no delays on the block's ports once the block is linked
 as a cell of its Liberty.
 
+What the Liberty leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models hold no check on ``core_rst_n`` and ``presetn``. Their
+bound of 1111 ps ignores the clock's insertion delay, and a setup arc in
+the Liberty would count from the clock pin and so hold that delay, where a
+``set_max_delay -ignore_clock_latency`` at the block's pin could no longer
+take it out. The core should therefore bound each reset to the pin and
+leave the block the following part of the 1111 ps, which is the arrival at
+the first synchronizer stage plus its setup time, with the constraints'
+derates:
+
+==========  =======  =======
+Reset       SS (ps)  FF (ps)
+==========  =======  =======
+core_rst_n  40.2     19.9
+presetn     43.4     24.8
+==========  =======  =======
+
+Each input pin carries the whole capacitance of its wire to the first
+buffer. The median input wire holds 4.6 fF, but some ``job_ray`` and
+``job_slot`` pins have their first buffer up to 60 um away, on up to
+24.6 fF. A driving cell sees less than that through the wire's resistance,
+so with the constraints' BUFx4 driver the data of these pins reaches the
+registers up to 11.5 ps sooner at SS (7.1 ps at FF) than the model says.
+The model is pessimistic there for setup and optimistic for hold, by up to
+10.3 ps at SS and 6.4 ps at FF on ``job_ray`` and 5.0 ps at SS on
+``apb_pwdata``, so the core should keep that much hold margin at these
+pins. With an ideal ramp at the pins the models match the routed block
+within 0.8 ps.
+
 Resets
 ------
 

@@ -82,14 +82,21 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/garfish_bpi.lef $(TOP_VIEWS)/garfish_bpi_ss.lib \
 
 top-views: $(TOP_VIEW_FILES)
 
-$(TOP_VIEWS)/garfish_bpi.sdc: $(TOP_SDC)
+# The resets are bounded only by a set_max_delay that ignores the clock's
+# insertion. The model writer turns that into a setup arc that holds the
+# insertion, which such a bound at the block's pin cannot take out again,
+# so the model leaves both resets untimed.
+TOP_VIEW_RESETS = core_rst_n presetn
+
+$(TOP_VIEWS)/garfish_bpi.sdc: $(TOP_SDC) mk/top_route.mk
 	mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
+	echo 'set_false_path -from [get_ports {$(TOP_VIEW_RESETS)}]' >> $@
 
-$(eval $(call stamp,top_views,$(TOP_BUILD)/6_final.def $(TOP_SDC) flow/views.tcl $(TILE_LEF) \
+$(eval $(call stamp,top_views,$(TOP_BUILD)/6_final.def $(TOP_VIEWS)/garfish_bpi.sdc flow/views.tcl $(TILE_LEF) \
   $(TILE_VIEWS)/bpi_tile_ss.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib))
 
-$(TOP_VIEWS)/garfish_bpi_%.lib: $(STAMPS)/top_views.sha | $(TOP_VIEWS)/garfish_bpi.sdc
+$(TOP_VIEWS)/garfish_bpi_%.lib: $(STAMPS)/top_views.sha
 	$(call place_and_route,flow/views.tcl,$(TOP_VIEWS)/logs/$*.log,\
 	  VIEW_DESIGN=$(TOP) VIEW_DEF=$(TOP_BUILD)/6_final.def VIEW_SDC=$(TOP_VIEWS)/garfish_bpi.sdc VIEWS_DIR=$(TOP_VIEWS) \
 	  VIEW_CORNER=$* VIEW_LEFS="$(RAM_LEF) $(TILE_LEF)" \

@@ -141,7 +141,8 @@ $(TOP_BUILD)/sdc_check/%.pass: $(TOP_BUILD)/sdc/garfish_bpi_%.sdc $(TOP_BUILD)/6
 
 # Views against the layout
 # Each level's Liberty model and its routed netlist and SPEF, timed under
-# the level's functional SDC of the corner with every port delay at zero.
+# the level's functional SDC of the corner with every port delay at zero
+# and every input on an ideal ramp.
 MODEL_CHECK_CORNERS = ss ff
 MODEL_CHECKS = $(foreach level,$(TILE) $(TOP),$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/$(level)/model_check/$(corner)/pass))
 
@@ -152,7 +153,7 @@ $(TILE_BUILD)/model_check/%/pass: $(TILE_VIEWS)/bpi_tile_%.lib $(TILE_BUILD)/sdc
 	python3 scripts/model_check.py --design $(TILE) --netlist $(TILE_BUILD)/6_final.v --spef $(TILE_SPEF) \
 	  --sdc $(TILE_BUILD)/sdc/bpi_tile_func_$*.sdc --libs "$(call TIMING_LIBS,$(call UPPER,$*))" \
 	  --model $< --model-libs "$(call TIMING_LIBS,$(call UPPER,$*))" --folder $(@D) --label "$(TILE) $(call UPPER,$*)" > /dev/null \
-	  || { grep -v '^FAIL' $(@D)/report.txt; exit 1; }
+	  || { grep -v '^FAIL' $(@D)/report.txt; grep -m 10 '^FAIL' $(@D)/report.txt; exit 1; }
 	touch $@
 
 $(TOP_BUILD)/model_check/%/pass: $(TOP_VIEWS)/garfish_bpi_%.lib $(TOP_BUILD)/sdc/garfish_bpi_func_%.sdc $(TOP_SPEF) scripts/model_check.py scripts/model_check.tcl
@@ -160,7 +161,7 @@ $(TOP_BUILD)/model_check/%/pass: $(TOP_VIEWS)/garfish_bpi_%.lib $(TOP_BUILD)/sdc
 	  --sdc $(TOP_BUILD)/sdc/garfish_bpi_func_$*.sdc \
 	  --libs "$(call TIMING_LIBS,$(call UPPER,$*)) $(RAM_LIB) $(TILE_VIEWS)/bpi_tile_$*.lib" \
 	  --model $< --model-libs "$(call TIMING_LIBS,$(call UPPER,$*)) $(RAM_LIB)" --folder $(@D) --label "$(TOP) $(call UPPER,$*)" > /dev/null \
-	  || { grep -v '^FAIL' $(@D)/report.txt; exit 1; }
+	  || { grep -v '^FAIL' $(@D)/report.txt; grep -m 10 '^FAIL' $(@D)/report.txt; exit 1; }
 	touch $@
 
 # Paths across a tile's edge
