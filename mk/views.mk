@@ -167,12 +167,15 @@ $(TOP_BUILD)/model_check/%/pass: $(TOP_VIEWS)/garfish_bpi_%.lib $(TOP_BUILD)/sdc
 # Paths across a tile's edge
 # The top on the tile's timing model against the top with every tile's
 # routed netlist and SPEF, under the top's plain SDC of the corner. Each
-# port of each tile is compared, and more than 5 ps apart fails.
+# data port of each tile is compared on setup and hold slack, each clock
+# pin on the clock's arrival, and more than 5 ps apart fails.
 EDGE_CORNERS = ss ff
 EDGE_CHECKS = $(foreach corner,$(EDGE_CORNERS),$(TOP_BUILD)/edge_check/$(corner)/pass)
+EDGE_TABLES = $(foreach corner,$(EDGE_CORNERS),$(foreach side,model flat,$(TOP_BUILD)/edge_check/$(corner)/$(side).tsv))
+.SECONDARY: $(EDGE_TABLES)
 
 edge-check: $(EDGE_CHECKS)
-	grep -h -A5 '^largest' $(EDGE_CHECKS:pass=report.txt)
+	grep -h -A6 '^largest' $(EDGE_CHECKS:pass=report.txt)
 
 # $(call edge_slacks,CORNER,SIDE,LIBS,TILE_NETLIST)
 define edge_slacks

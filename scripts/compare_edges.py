@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compares the slacks at the tiles' ports in the top, timed once on the
-tile's model and once flat on its routed netlist, and fails where they
-differ by more than the tolerance or a port is timed on one side only."""
+tile's model and once flat on its routed netlist, and the clock's arrival
+at their clock pins, and fails where they differ by more than the
+tolerance or a port is timed on one side only."""
 
 import argparse
 import re
@@ -40,11 +41,19 @@ def main():
     # Largest difference by direction, side and port group
     largest = defaultdict(lambda: (0.0, None, None, None))
     counts = defaultdict(int)
+    untimed = defaultdict(set)
     for key in sorted(set(model) & set(flat)):
         direction, *model_slacks, _ = model[key]
-        _, *flat_slacks, flat_ends = flat[key]
-        for side, mine, theirs in zip(("setup", "hold"), model_slacks, flat_slacks):
-            if mine == "-" and theirs == "-":
+        flat_direction, *flat_slacks, flat_ends = flat[key]
+        if direction != flat_direction:
+            failures.append(f"{key[0]}/{key[1]}: {direction} with the model, {flat_direction} flat")
+            continue
+        sides = ("late", "early") if direction == "clock" else ("setup", "hold")
+        for side, mine, theirs in zip(sides, model_slacks, flat_slacks):
+            # Inf on both sides: the port is held constant (scan_en and
+            # test_mode in functional mode).
+            if mine in ("-", "Inf") and theirs in ("-", "Inf") and mine == theirs:
+                untimed[group(key[1])].add(key)
                 continue
             if mine == "-" or theirs == "-":
                 failures.append(f"{key[0]}/{key[1]} {side}: model {mine}, flat {theirs}")
@@ -62,14 +71,17 @@ def main():
     for (direction, side, name), (difference, pin, mine, theirs) in sorted(largest.items()):
         lines.append(f"{direction:<9} {side:<5} {name:<12} {counts[(direction, side, name)]:5d} "
                      f"{mine:9.2f} {theirs:9.2f} {difference:+8.2f}  {pin}")
-    lines.append("largest difference of each kind (model minus flat slack):")
-    for direction in ("input", "output"):
-        for side in ("setup", "hold"):
-            rows = [(value, key) for key, value in largest.items() if key[0] == direction and key[1] == side]
-            if rows:
-                (difference, pin, _, _), _ = max(rows, key=lambda row: abs(row[0][0]))
-                lines.append(f"  into the tile {side}" if direction == "input" else f"  out of the tile {side}")
-                lines[-1] += f" {difference:+.2f} ps at {pin}"
+    if untimed:
+        lines.append("untimed on both sides: " + ", ".join(f"{name} ({len(keys)})" for name, keys in sorted(untimed.items())))
+    lines.append("largest difference of each kind (model minus flat slack, or clock arrival):")
+    kinds = {("input", "setup"): "into the tile setup", ("input", "hold"): "into the tile hold",
+             ("output", "setup"): "out of the tile setup", ("output", "hold"): "out of the tile hold",
+             ("clock", "late"): "clock pin, late arrival", ("clock", "early"): "clock pin, early arrival"}
+    for (direction, side), kind in kinds.items():
+        rows = [value for key, value in largest.items() if key[0] == direction and key[1] == side]
+        if rows:
+            difference, pin, _, _ = max(rows, key=lambda row: abs(row[0]))
+            lines.append(f"  {kind} {difference:+.2f} ps at {pin}")
     lines += [f"FAIL {failure}" for failure in failures[:20]]
     if len(failures) > 20:
         lines.append(f"FAIL and {len(failures) - 20} more")

@@ -83,17 +83,40 @@ def main():
 
     signoff = read_signoff(arguments.signoff)
     ours, our_ports = read_ours(arguments.ours)
-    _, reference_ports = read_ours(arguments.reference)
+    reference_rows, reference_ports = read_ours(arguments.reference)
+
+    # The reference session picks its own register at each clock's mean
+    # arrival, which can sit a picosecond or two from sign-off's, and so
+    # shifts every input, or every output, of that clock alike. The shift is measured on the
+    # endpoints that sign-off's table shows and taken out, so the per-port
+    # comparison sees only a port that differs from the rest of its clock.
+    port_clocks = {}
+    with open(arguments.signoff) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+                clock = [field[7:] for field in fields if field.startswith("clocks:")]
+                ports = [field[6:] for field in fields if field.startswith("ports:")]
+                for port in ports:
+                    for name in port.split():
+                        port_clocks[name] = (clock[0] if clock else "", fields[1])
+    shifts = defaultdict(list)
+    for (side, endpoint), (slack, startpoint) in signoff.items():
+        port = endpoint if is_port(endpoint) else startpoint if is_port(startpoint) else None
+        if port is not None and (side, endpoint) in reference_rows:
+            shifts[(side, port_clocks.get(port, ("", "")))].append(reference_rows[(side, endpoint)][0] - slack)
+    offsets = {key: sorted(values)[len(values) // 2] for key, values in shifts.items()}
     port_largest = (0.0, "")
     for key, slack in sorted(reference_ports.items()):
         if key not in our_ports:
             failures.append(f"port {key[1]} ({key[0]}) is timed under the project's constraints only")
             continue
+        slack -= offsets.get((key[0], port_clocks.get(key[1], ("", ""))), 0.0)
         difference = our_ports[key] - slack
         if abs(difference) > abs(port_largest[0]):
             port_largest = (difference, key[1])
         if abs(difference) > arguments.tolerance:
-            failures.append(f"port {key[1]} ({key[0]}): {our_ports[key]:.2f} ps here, {slack:.2f} ps on the project's constraints")
+            failures.append(f"port {key[1]} ({key[0]}): {our_ports[key]:.2f} ps here, {slack:.2f} ps on the project's constraints, shifted")
     for key in sorted(set(our_ports) - set(reference_ports)):
         failures.append(f"port {key[1]} ({key[0]}) is timed under the standalone SDC only")
     groups = defaultdict(lambda: [None, None, 0.0, 0, ""])
@@ -131,6 +154,9 @@ def main():
         report.write(f"largest difference {worst:.3f} ps over {sum(entry[3] for entry in groups.values())} endpoints\n")
         report.write(f"largest port difference against the project's constraints {port_largest[0]:+.3f} ps"
                      f" over {len(reference_ports)} port checks {port_largest[1]}\n")
+        shifted = max(offsets.items(), key=lambda item: abs(item[1]), default=(("", ""), 0.0))
+        report.write(f"largest shift of the project's constraints from sign-off {shifted[1]:+.3f} ps"
+                     f" ({' '.join(shifted[0][1])} {shifted[0][0]}), taken out by clock and direction\n")
         for failure in failures[:20]:
             report.write(f"FAIL {failure}\n")
         if len(failures) > 20:
