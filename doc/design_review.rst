@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second review of the plan added the
 cases R-1 to R-5, and a read of the signed-off layouts as an integrator
-would read them added C-1 to C-9. Each row gives the failing case, the fix and the test or
+would read them added C-1 to C-11. Each row gives the failing case, the fix and the test or
 run that covers it. Bench runs are named by their plusargs
 (``test=workload`` and so on, see the test plan).
 
@@ -207,12 +207,14 @@ run that covers it. Bench runs are named by their plusargs
      - No test checks that a clock gate ever closes; seven mutant
        survivors were power-only.
      - medium
-     - Open. A checker that bound a probe to every clock-gate cell was
-       refused by the sign-off command's design check, which allows no
-       bench to reach inside the design, and the gates do not show at the
-       ports.
-     - None yet; the power-only survivors stay listed in
-       ``runs/2026-12-22_mutants.rst``.
+     - A checker that binds a probe to every clock-gate cell and judges
+       each gate against the schedule, as an own check outside the
+       sign-off bench, because the sign-off command's design check allows
+       no bench to reach inside the design. The sign-off mutant check
+       still counts the seven as survivors.
+     - ``make gating-check`` (in ``make signoff`` and CI);
+       ``make gating-mutants`` (each survivor fails it,
+       ``runs/2026-12-22_mutants.rst``).
    * - C-7
      - The resets at their minimum length were not tested in each cycle
        of a counter read for ``presetn``, nor in each cycle of a CTRL or
@@ -237,3 +239,25 @@ run that covers it. Bench runs are named by their plusargs
      - medium
      - The trunk taps the tile pins by the corrected model.
      - The tile-lead reports; flat timing at FF.
+   * - C-10
+     - The top rebuilt on tile views with joined inputs off failed the
+       port-register skew (97.5 ps against 55.6 ps). The taps were matched
+       on estimated trunk wires, about 80 ps slower than extracted ones, so
+       the centre tap, which holds most port registers, got three pads too
+       many, and clock gates of every size put the job queue 50 to 180 ps
+       behind its gates.
+     - high
+     - Every top clock gate is ICGx8DC; the ECO stage matches the padded
+       taps again on the extracted wires and removes surplus pads.
+     - Sign-off clocks check (``top-route-10``, 32.6 ps at SS, 46.4 ps at FF);
+       ``reports/5_eco_taps.txt``; ``runs/2026-12-23_top_route_10.rst``.
+   * - C-11
+     - The top's model put the clock insertion into setup arcs on the
+       resets, which only a ``set_max_delay`` bounds (405 ps apart from
+       the layout), and read input hold up to 10.3 ps optimistic where a
+       long port wire meets the driving cell.
+     - medium
+     - The top's views leave the resets untimed, the integration notes
+       give their budget and a hold margin for the long input wires.
+     - ``make model-check`` (both levels within 0.8 ps on an ideal ramp;
+       the driving-cell difference listed).

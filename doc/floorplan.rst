@@ -171,8 +171,12 @@ region's registers, close to the pin, and the APB strip's, which have no
 tile to balance against, come earlier and are brought to the earliest
 channel tap by BUFx4 pads in front of their taps. A tile pin that still
 leads the registers by more than its model's clock tree path plus one pad
-gets pads in front of it. The SRAMs' clock pins are taken off the tree
-and hung on the register tree next to their drivers. Hold on the spine is
+gets pads in front of it. The matching runs on estimated wires, which
+read the long trunk wires to the channel taps about 80 ps slower than
+their extraction, so the ECO stage matches the padded taps again on the
+extracted wires and removes the pads that turn out to be too many. The
+SRAMs' clock pins are taken off the tree and hung on the register tree
+next to their drivers. Hold on the spine is
 checked by flat timing at the fast corner, since the top's own timing sees
 a tile only through its model.
 
@@ -258,11 +262,20 @@ Clock tree and routing
 
 The trunk is built in the clock tree step from the floorplan's objects,
 found by query: the tiles give the gaps and the trunk's row, the clock
-port gives the root. After the tree, each tap's registers are timed at SS
+port gives the root. Ahead of the tree builder, all sixteen clock gates
+of the top become ICGx8DC and are held. Synthesis and repair had sized
+them from ICGx1 upward by their enables' timing, and the tree builder
+then put one or two levels of buffers below a gate by its strength, which
+moved the job queue's registers from 50 to 180 ps behind their gates
+between two builds of one plan. After the tree, each tap's registers are timed at SS
 on estimated wires and matched as above (``reports/4_trunk.txt``), and
 each tile's lead is written against its model before and after the pads
 (``reports/4_tile_leads*.txt``), and again on extracted wires by the
-finish step (``reports/6_tile_leads.txt``). The SRAMs each get a clock
+finish step (``reports/6_tile_leads.txt``). In the ECO stage, each padded
+tap's registers are timed on the extracted wires against the registers
+of the taps without pads, and a tap that trails them by more than half a
+pad's delay loses that many of its pads, nearest the tap first, before
+the stage checks timing (``reports/5_eco_taps.txt``). The SRAMs each get a clock
 buffer of their own beside their clock pin, a copy of the leaf buffer of
 the nearest ungated register fed from that leaf buffer's input, because
 hung on the leaf net itself an SRAM's pin slowed that leaf's edge to

@@ -290,6 +290,13 @@ the data path and 2 ps in the reference register of the port budget. A
 miss of that size at the top can therefore pass the stage and still fail
 sign-off.
 
+Before its checks, the top's stage matches the padded clock taps again on
+the extracted wires (see the floorplan's Clock tree and routing section).
+On ``top-route-10`` it removed three of the centre tap's six pads, routed
+the two nets that this touched, and then added 1,169 hold buffers at the
+typical and fast corners, where the earlier centre registers had made
+hold fail by up to 3.0 ps.
+
 Finish and views
 ----------------
 
@@ -368,7 +375,18 @@ needs the same copy to time shift mode.
 ``make model-check`` times each level's ports twice at SS and FF, routed
 and as its timing model, under the functional SDC with every port delay at
 zero, and fails where the model is off by more than 5 ps or 2% of the
-routed figure, whichever is larger. The scan chain lists are traced in the
+routed figure, whichever is larger. Both sides drive every input with an
+ideal ramp, at the slew that the SDC's driving cell gives into the model's
+pin. A Liberty pin is a lumped capacitance, while the routed driving cell
+sees the resistance of the pin's wire, so on the top's long input wires
+the two part by more than the bound for a reason that no Liberty pin can
+show. The check lists that difference from a second pair of sessions that
+keep the driving cells, and does not judge it. The routed top's earliest
+and latest insertion count each tile's registers at the tile's pin
+arrival plus the tile model's clock tree path, as the top's model does.
+The resets are bounded by a ``set_max_delay`` alone, which has no Liberty
+form, so the top's views leave them untimed and the check fails where the
+model holds a check on them. The scan chain lists are traced in the
 final databases through any buffer that repair put into a link, and the
 top's chains list the flops of every tile that they pass.
 

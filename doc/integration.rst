@@ -211,25 +211,25 @@ of both levels.
 ==========================================  ================  ================  ============================
 Figure (ps)                                 SS                FF                Run
 ==========================================  ================  ================  ============================
-core_clk, mean at the registers             455.1             302.6             ``top-route-8``, sign-off
-core_clk, port registers' largest distance  32.3              ..                ``top-route-8``, sign-off
+core_clk, mean at the registers             455.9             313.1             ``top-route-10``, sign-off
+core_clk, port registers' largest distance  32.6              46.4              ``top-route-10``, sign-off
 from that mean (limit 55.55)
-core_clk, top's registers                   386.5 to 498.3    267.3 to 328.2    ``top-route-8``
-core_clk, tiles' registers                  366.3 to 492.4    249.1 to 316.5    ``top-route-8``
-core_clk, SRAM clock pins                   392.6 to 501.8    239.9 to 302.1    ``top-route-8``
-core_clk, tiles' clock pins                 230.3 to 281.5    168.7 to 194.0    ``top-route-8``
+core_clk, top's registers                   406.9 to 481.3    262.8 to 331.1    ``top-route-10``
+core_clk, tiles' registers                  385.2 to 494.4    233.4 to 334.1    ``top-route-10``
+core_clk, SRAM clock pins                   365.2 to 461.5    226.3 to 286.6    ``top-route-10``
+core_clk, tiles' clock pins                 245.7 to 283.4    152.2 to 208.2    ``top-route-10``
 Tile insertion delay, mean                  181.7             107.7             ``2026-12-23_tile_route_3``,
                                                                                 sign-off
-pclk, mean (flat session)                   69.8              42.9              ``top-route-8``
-pclk, APB registers                         67.9 to 71.8      41.7 to 44.1      ``top-route-8``
+pclk, mean (flat session)                   69.3              42.7              ``top-route-10``
+pclk, APB registers                         67.1 to 71.5      41.1 to 44.0      ``top-route-10``
 ==========================================  ================  ================  ============================
 
 Arrivals are of the rising edge and count from the block's clock pin
 (the tile's pin for its insertion delay). The ranges run from the earliest
 to the latest arrival, without the constraints' 5% derates, in a session
 that links the top with each tile's routed netlist and parasitics. The
-tiles' registers lie 25 to 40 ps later on average than the top's, which
-the block's timing includes. A core path into or out of the block meets
+tiles' registers lie about 8 ps earlier on average than the top's (436.5
+against 444.5 ps at SS), which the block's timing includes. A core path into or out of the block meets
 only its port registers.
 
 Port budgets
@@ -265,8 +265,8 @@ core_clk edge about 455 ps after it reaches the pin. If the traversal unit
 clocks its output register at that moment, it may spend up to 500 ps
 from that edge to the pin, and the block keeps the rest of the 1111 ps
 period. The block's worst setup path in sign-off starts at this pin and
-ends at the job queue's ready flop, with 76.4 ps of slack (run
-``top-route-8``). The plain way to meet the budgets is the one that the top
+ends at the job queue's ready flop, with 38.1 ps of slack (run
+``top-route-10``). The plain way to meet the budgets is the one that the top
 uses for its tiles: the core taps the block's ``core_clk`` pin earlier than
 the core's registers on these buses by the block's insertion delay.
 

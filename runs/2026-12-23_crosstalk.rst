@@ -139,3 +139,22 @@ delivers about 250 ps ahead of their registers, and 45 miss hold at SS,
 on scan paths into the job queue. None of this is a sign-off check, and
 nothing was repaired. The estimate is worse than on ``top-route-7``
 because the gating checks now have less time.
+
+The estimate on ``top-route-10`` (``make crosstalk-top``, 24 s), in ps,
+coupling off / on:
+
+=======  ======  ================  ===============
+Corner   Group   Setup             Hold
+=======  ======  ================  ===============
+SS       spine   +149.9 / +20.6    +38.8 / +22.6
+SS       result  +126.7 / -10.7    +36.7 / +25.5
+SS       all     +30.9 / -36.4     +31.3 / +18.1
+FF       spine   +534.4 / +464.4   +14.0 / +4.2
+FF       result  +336.7 / +326.1   +11.3 / +2.5
+FF       all     +244.3 / +209.6   +11.3 / +0.7
+=======  ======  ================  ===============
+
+Seven endpoints miss setup at SS with coupling on. The tool's full reading
+over every net gives setup -86.9 ps and hold +0.1 ps at SS, and hold
+-14.6 ps at FF. As before, none of this is a sign-off check, and nothing
+was repaired.

@@ -90,8 +90,83 @@ In shift mode the kit's clock gates pass no clock in OpenSTA, so the
 sessions read the sequential libraries without the condition on the gates'
 falling arc, as sign-off does.
 
+Views of top-route-10
+---------------------
+
+The tile's views are now written with the place-and-route tool's joined
+gate inputs off (``tools/hooks/views.tcl``), which brought the tile's input
+arcs in line, and the top was rebuilt on them (``top-route-10``, see its
+run record). The model check was reworked at the same time:
+
+* Both sessions drive every input with an ideal ramp at the slew that the
+  SDC's driving cell gives into the model's pin. A Liberty pin is one
+  lumped capacitance, while the driving cell in the routed session sees
+  the resistance of the port's wire. On the top's long input wires that
+  alone parted the two by up to 11.5 ps (``job_ray`` setup at SS), and
+  driven by a 60.8 ps ramp the same pin agreed within 1.3 ps. The check
+  still lists the driving-cell figures from a second pair of sessions, and
+  does not judge them: at SS ``job_ray`` setup +11.54 ps and hold
+  -10.29 ps, ``apb_pwdata`` +6.21 and -5.04 ps, at FF ``job_ray`` +7.12
+  and -6.37 ps (model minus routed). The integration notes give this as a
+  hold margin for the core.
+* The resets are bounded by a ``set_max_delay`` alone, which the model
+  writer turned into a setup arc holding the clock's insertion (405 ps
+  off at SS). The top's views SDC now leaves both resets untimed, and the
+  check fails where a model keeps a check on such a port.
+* The routed top's insertion counts each tile's registers at the tile
+  pin's arrival plus the tile model's clock tree path, where the tile pins
+  themselves had been taken as registers (113 ps off).
+
+Largest model minus routed figure (``make model-check``, ps):
+
+=====================  =======  =======  ======  ======
+Kind                   Tile SS  Tile FF  Top SS  Top FF
+=====================  =======  =======  ======  ======
+Clock to output, max   <0.8     <0.3     +0.71   +0.49
+Clock to output, min   <0.8     <0.3     -0.78   -0.71
+Input setup            <0.8     <0.3     -0.64   -0.26
+Input hold             <0.8     <0.3     +0.57   +0.22
+Insertion, earliest    <0.8     <0.3     -0.26   +0.04
+Insertion, latest      <0.8     <0.3     -0.24   -0.05
+=====================  =======  =======  ======  ======
+
+The check was seen to fail on a 6 ps edit of one setup arc and of one
+clock tree path in a copy of the top's SS model, on a model that keeps
+the reset arcs, and on a missing model file.
+
+The plain SDC of both levels, every mode and corner, matches sign-off's
+port slacks within 0.002 ps (``make sdc-check``). The top's reference
+session on the project's own constraints picks its own register at the
+mean arrival, 1.9 ps from sign-off's at TT, which moves every input or
+every output of one clock alike. The check now measures that shift on the
+endpoints that sign-off's table shows, by clock and direction, and takes it
+out before the per-port comparison, which then agrees within 0.001 ps. A
+port raised by 2 ps still fails it.
+
+Paths across a tile's edge (``make edge-check``) are compared port by
+port on setup and hold slack, the tile's model against the flat top, and
+the clock pins on the clock's arrival. Three faults of the first version
+were found and fixed. Bus bits inside the flat tile were not found, since
+the instance's brackets must be escaped and the bit's not. Pin slacks
+with common path pessimism removal borrow the removal of another tile's
+launch where outputs of several tiles meet, which gave differences of 18
+to 31 ps on hold, so the check turns that removal off on both sides,
+where the paths part in the top's tree above the tile pin anyway. The
+timer drops the coupling capacitors at a port node of a SPEF read into a
+hierarchy, up to 1.2 fF on ``result_v[6]``, so the flat session reads a
+copy of the tile's SPEF with those capacitors grounded. Every data port
+then agrees within 2.4 ps at SS and FF, and the model is never optimistic
+on hold by more than 1.93 ps, at a port with 121.8 ps of flat hold slack.
+The flat timing check (``make flat-timing``) reads the tile's SPEF in the
+same way and may lose the same capacitance; that is not checked.
+
 Open
 ----
+
+Nothing in this record fails now. The earlier text of this section, kept
+below as it stood before ``top-route-10``, described the tile's
+pessimistic input arcs and the checks that had not run.
+
 
 The model check still fails on the tile. The views are pessimistic by up
 to 17.9 ps on the hold and 13.4 ps on the setup of ``operands`` at SS, and

@@ -29,3 +29,6 @@ top-route-8,garfish_bpi,cts,-180.2,-963.4,22.3,,,,,,trunk of five stages; estima
 top-route-8,garfish_bpi,route,24.2,0,14.5,,,,,,global routes after repair
 top-route-8,garfish_bpi,final,91.4,0,19.1,,0,6550,76,53385,extracted after the ECO stage (694 hold buffers); sign-off passes with setup 76.4 ps and hold 10.6 ps (FF); mean clock arrival 455.1 ps SS
 top-route-9,garfish_bpi,final,102.1,0,4.5,,0,6754,76,,tile views with joined gate inputs off; sign-off fails clocks: port-register skew 97.5 ps at SS (limit 55.6); setup 133.3 ps hold 5.5 ps; withdrawn
+top-route-10,garfish_bpi,cts,18.5,0,9.9,,,,,,tile views with joined inputs off; every clock gate ICGx8DC; estimated wires (insertion 535.6 ps SS)
+top-route-10,garfish_bpi,route,-47.1,-140.1,3.6,2919,,,,,global routes; setup repaired after detailed routing
+top-route-10,garfish_bpi,final,33.5,0,11.3,,0,6752,76,50352,ECO stage removed 3 of the centre tap's 6 pads on extracted wires and added 1169 hold buffers; SIGNOFF PASS: setup 38.1 ps hold 11.5 ps (FF); port-register skew 32.6 ps SS 46.4 ps FF; mean clock arrival 455.9 ps SS

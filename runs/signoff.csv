@@ -21,17 +21,17 @@ garfish_bpi,bench_latency_cycles,144
 garfish_bpi,bench_steady_end_ns,4207.3
 garfish_bpi,bench_steady_start_ns,1074.2
 garfish_bpi,bench_tiles,16
-garfish_bpi,cell_area_um2,6550.15
+garfish_bpi,cell_area_um2,6751.82
 garfish_bpi,core_area_um2,134930
 garfish_bpi,die_area_um2,134930
 garfish_bpi,excepted_endpoints,216
 garfish_bpi,exceptions,14
-garfish_bpi,hold_slack_ns,0.010563
+garfish_bpi,hold_slack_ns,0.011528
 garfish_bpi,max_delays_ns,1.111
 garfish_bpi,period_ns,1.111
-garfish_bpi,power_mw,83.1644
-garfish_bpi,setup_slack_ns,0.076444
-garfish_bpi,synth_cells,11257
+garfish_bpi,power_mw,83.2253
+garfish_bpi,setup_slack_ns,0.038125
+garfish_bpi,synth_cells,11201
 garfish_bpi,tile_job_interval_cycles,140.96
 garfish_bpi,timed_endpoints,40046
-garfish_bpi,wire_length_um,1.24526e+06
+garfish_bpi,wire_length_um,1.28487e+06
