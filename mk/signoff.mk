@@ -14,7 +14,7 @@ SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_T
   SCAN_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 
 SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing \
-  scan-tile scan-top xreset check-floorplan proofs gating-check test-top-unit test-unit-mutants
+  scan-tile scan-top xreset check-floorplan proofs gating-check test-top-unit test-unit-mutants handoff-checks
 
 .PHONY: signoff
 
