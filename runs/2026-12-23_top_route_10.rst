@@ -74,6 +74,21 @@ registers 32.6 ps from the mean at SS and 46.4 ps at FF, the worst at
 again on the new views. Flat timing reads register hold +9.0 ps and
 tile-edge hold +32.5 ps at FF, setup +38.8 ps at SS.
 
+Each tile pin's lead on the top's registers, minus the model's clock tree
+path (``reports/4_tile_leads_before.txt``, ``4_tile_leads.txt`` and
+``6_tile_leads.txt``), in ps:
+
+=======  ===========================  ======================  =================
+Corner   Tree step, before pin pads   Tree step, after pads   Routed, extracted
+=======  ===========================  ======================  =================
+SS       +2.9 to +62.7                +2.7 to +32.9           -8.9 to +22.4
+FF       -3.7 to +84.1                -3.7 to +69.9           -7.1 to +45.6
+=======  ===========================  ======================  =================
+
+Tiles 0 and 8 on the centre tap lead most (+22.4 ps at SS, +45.6 ps at FF
+once routed), and tiles 5, 13 and 14 trail by up to 8.9 ps. Flat timing
+covers both directions across their edges.
+
 The tile's model check passes at SS and FF with these views (largest
 differences 2.4 ps on the insertion delay, 1.1 ps on clock to output,
 0.9 ps on input setup and hold), where the views of ``top-route-8`` read
