@@ -32,3 +32,5 @@ top-route-9,garfish_bpi,final,102.1,0,4.5,,0,6754,76,,tile views with joined gat
 top-route-10,garfish_bpi,cts,18.5,0,9.9,,,,,,tile views with joined inputs off; every clock gate ICGx8DC; estimated wires (insertion 535.6 ps SS)
 top-route-10,garfish_bpi,route,-47.1,-140.1,3.6,2919,,,,,global routes; setup repaired after detailed routing
 top-route-10,garfish_bpi,final,33.5,0,11.3,,0,6752,76,50352,ECO stage removed 3 of the centre tap's 6 pads on extracted wires and added 1169 hold buffers; SIGNOFF PASS: setup 38.1 ps hold 11.5 ps (FF); port-register skew 32.6 ps SS 46.4 ps FF; mean clock arrival 455.9 ps SS
+release-1.0,bpi_tile,signoff,52.5,0,8.5,,0,3470,65,25254,make signoff --release from a clean checkout of 56de691; SIGNOFF PASS; DEF identical to 2026-12-23_tile_route_3
+release-1.0,garfish_bpi,signoff,38.1,0,11.5,,0,6752,76,50352,make signoff --release and make handoff from a clean checkout of 56de691; SIGNOFF PASS; DEF identical to top-route-10; 28 hand-off files
