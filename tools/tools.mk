@@ -49,8 +49,12 @@ TOP_ROUTE_HOOK = tools/hooks/top_route.tcl
 
 # Tool command that holds the top's clock trunk to its layers
 TOP_TRUNK_HOOK = tools/hooks/clock_trunk.tcl
-# Coupling settings of the top's crosstalk estimate
+# Coupling settings of the crosstalk estimate and of the repairs that time
+# with switching neighbours
 CROSSTALK_HOOK = tools/hooks/crosstalk.tcl
+
+# Repair on extracted routes, sourced by both levels' routing stages
+ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
 
 # Tool settings sourced by the views script before the model is written
 VIEWS_HOOK = tools/hooks/views.tcl

@@ -30,3 +30,11 @@ proc coupling_full {setting} {
     set_signoff_aim -share $share -coupling 1
   }
 }
+
+# Repairs on the windowed reading. The aim's layout parts and cures stay
+# off, so that only the timing changes and no step adds buffers of its own
+# against noise.
+proc coupling_repair {} {
+  set_signoff_parts -layout 0 -timecheck_fences 0 -noise_cures 0 -fitted_terms 0 -crosstalk_terms 1
+  set_signoff_aim -coupling 2
+}
