@@ -32,6 +32,10 @@ TILE_SDC = constraints/bpi_tile.sdc
 TILE_SHIFT_SDC = constraints/bpi_tile_shift.sdc
 TILE_FLOW = $(wildcard flow/bpi_tile/*.tcl flow/bpi_tile/*.sh flow/common/*.tcl flow/common/*.sh)
 
+# top
+TOP = garfish_bpi
+TOP_BUILD = $(BUILD)/$(TOP)
+
 # Each level's layout settings reach only its own stages.
 TILE_SETTINGS = flow/common/settings.sh flow/bpi_tile/settings.sh
 LAYOUT_THREADS = 8
@@ -53,7 +57,7 @@ help:
 	@echo "make bench-sim        the top-level bench in the four-state simulator"
 	@echo "make gating-check | gating-mutants   clock gates against the schedule, and its mutants"
 	@echo "make signoff          both levels to GDS, sign-off and the own checks"
-	@echo "make crosstalk-top    crosstalk estimate of the routed top at SS and FF"
+	@echo "make crosstalk        crosstalk estimate of both routed levels, both modes, SS, TT and FF"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "make pin-map | clock-arrivals   pin map and clock arrivals of the routed levels"
 	@echo "make ci               what CI runs"

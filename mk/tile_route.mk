@@ -11,7 +11,7 @@ $(eval $(call stamp,tile_cts,$(TILE_BUILD)/4_cts.def))
 $(eval $(call stamp,tile_routed,$(TILE_BUILD)/5_route.def))
 $(eval $(call stamp,tile_eco,$(TILE_BUILD)/5_eco.def))
 $(eval $(call stamp,tile_modes,$(TILE_SDC) $(TILE_SHIFT_SDC)))
-$(eval $(call stamp,tile_route_make,mk/tile_route.mk))
+$(eval $(call stamp,tile_route_make,mk/tile_route.mk $(CROSSTALK_HOOK) $(ROUTED_REPAIR_HOOK)))
 
 cts-tile: $(TILE_BUILD)/4_cts.def
 
@@ -23,7 +23,8 @@ route-tile: $(TILE_BUILD)/5_route.def
 
 $(TILE_BUILD)/5_route.def: $(STAMPS)/tile_cts.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/4_cts.def
 	$(call place_and_route,flow/bpi_tile/route.tcl,$(TILE_BUILD)/logs/5_route.log,\
-	  DB=$(TILE_BUILD)/4_cts.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)",$(TILE_SETTINGS))
+	  DB=$(TILE_BUILD)/4_cts.odb SDC_FILE=$(TILE_SDC) RESULTS_DIR=$(TILE_BUILD) FAST_LIB_FILES="$(TILE_FAST_LIBS)" \
+	  CROSSTALK_HOOK=$(CROSSTALK_HOOK) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK),$(TILE_SETTINGS))
 
 # The ECO checks both modes on the routed tile and repairs what fails. It
 # fails where a miss remains, and copies the routed files where none was.
@@ -32,7 +33,7 @@ eco-tile: $(TILE_BUILD)/5_eco.def
 $(TILE_BUILD)/5_eco.def: $(STAMPS)/tile_routed.sha $(STAMPS)/tile_modes.sha $(STAMPS)/tile_flow.sha $(STAMPS)/tile_route_make.sha | $(TILE_BUILD)/5_route.def
 	$(call place_and_route,flow/bpi_tile/eco.tcl,$(TILE_BUILD)/logs/5_eco.log,\
 	  DB=$(TILE_BUILD)/5_route.odb SDC_FILE=$(TILE_SDC) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) RESULTS_DIR=$(TILE_BUILD) \
-	  FAST_LIB_FILES="$(TILE_FAST_LIBS)" TYPICAL_LIB_FILES="$(call CORNER_LIBS,TT)",$(TILE_SETTINGS))
+	  FAST_LIB_FILES="$(TILE_FAST_LIBS)" TYPICAL_LIB_FILES="$(call CORNER_LIBS,TT)" CROSSTALK_HOOK=$(CROSSTALK_HOOK),$(TILE_SETTINGS))
 
 $(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_eco.def
 

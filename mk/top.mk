@@ -1,7 +1,5 @@
 # garfish_bpi: the tile's views, synthesis, floorplan and placement
 
-TOP = garfish_bpi
-TOP_BUILD = $(BUILD)/$(TOP)
 TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC = constraints/garfish_bpi.sdc
 TOP_SHIFT_SDC = constraints/garfish_bpi_shift.sdc

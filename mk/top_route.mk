@@ -9,10 +9,11 @@ TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 TOP_ROUTE_HOOK ?=
 TOP_TRUNK_HOOK ?=
 CROSSTALK_HOOK ?=
+ROUTED_REPAIR_HOOK ?=
 TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
   TILE_FAST_LIB=$(TILE_VIEWS)/bpi_tile_ff.lib TRUNK_HOOK=$(TOP_TRUNK_HOOK)
 
-.PHONY: cts-top route-top eco-top gds-top top-views signoff-top flat-timing crosstalk-top
+.PHONY: cts-top route-top eco-top gds-top top-views signoff-top flat-timing
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.def
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.def
@@ -24,7 +25,7 @@ $(eval $(call stamp,top_cts,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call stamp,top_routed,$(TOP_BUILD)/5_route.odb))
 $(eval $(call stamp,top_eco,$(TOP_BUILD)/5_eco.odb))
 $(eval $(call stamp,top_modes,$(TOP_SDC) $(TOP_SHIFT_SDC)))
-$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TOP_ROUTE_HOOK) $(TOP_TRUNK_HOOK)))
+$(eval $(call stamp,top_route_make,mk/top_route.mk $(TILE_VIEWS)/bpi_tile_ff.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TOP_ROUTE_HOOK) $(TOP_TRUNK_HOOK) $(CROSSTALK_HOOK) $(ROUTED_REPAIR_HOOK)))
 
 TOP_ROUTE_STAGES = $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_eco.def $(TOP_BUILD)/6_final.def
 $(TOP_ROUTE_STAGES): private PNR_THREADS = $(LAYOUT_THREADS)
@@ -39,7 +40,8 @@ route-top: $(TOP_BUILD)/5_route.def
 
 $(TOP_BUILD)/5_route.def: $(STAMPS)/top_cts.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/4_cts.def
 	$(call place_and_route,flow/garfish_bpi/route.tcl,$(TOP_BUILD)/logs/5_route.log,\
-	  DB=$(TOP_BUILD)/4_cts.odb ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
+	  DB=$(TOP_BUILD)/4_cts.odb ROUTE_HOOK=$(TOP_ROUTE_HOOK) CROSSTALK_HOOK=$(CROSSTALK_HOOK) \
+	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
 # The ECO checks both modes on the routed top and repairs what fails. It
 # fails where a miss remains, and copies the routed files where none was.
@@ -48,7 +50,7 @@ eco-top: $(TOP_BUILD)/5_eco.def
 $(TOP_BUILD)/5_eco.def: $(STAMPS)/top_routed.sha $(STAMPS)/top_modes.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_route.def
 	$(call place_and_route,flow/garfish_bpi/eco.tcl,$(TOP_BUILD)/logs/5_eco.log,\
 	  DB=$(TOP_BUILD)/5_route.odb SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) TYPICAL_LIB_FILES="$(call CORNER_LIBS,TT)" \
-	  TILE_TYPICAL_LIB=$(TILE_VIEWS)/bpi_tile_tt.lib $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
+	  TILE_TYPICAL_LIB=$(TILE_VIEWS)/bpi_tile_tt.lib CROSSTALK_HOOK=$(CROSSTALK_HOOK) $(TOP_STAGE_VARIABLES),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/6_final.def: $(STAMPS)/top_eco.sha $(STAMPS)/top_flow.sha $(STAMPS)/top_route_make.sha | $(TOP_BUILD)/5_eco.def
 	$(call place_and_route,flow/garfish_bpi/finish.tcl,$(TOP_BUILD)/logs/6_finish.log,\
@@ -129,24 +131,6 @@ $(FLAT_REPORTS)/%.summary.txt: FORCE
 	  FLAT_LIBS="$(call CORNER_LIBS,$(call UPPER,$(word 2,$(subst _, ,$*))))" \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_REPORTS=$(FLAT_REPORTS))
-
-# Crosstalk estimate: the routed top timed with the coupling to switching
-# neighbours counted and not counted, one session for each corner. Nothing
-# is repaired and the database is not written back.
-CROSSTALK_REPORTS ?= $(TOP_BUILD)/crosstalk
-CROSSTALK_CORNERS = ss ff
-CROSSTALK_DB ?= $(TOP_BUILD)/6_final.odb
-CROSSTALK_SPEF ?= $(TOP_BUILD)/6_final.spef
-
-crosstalk-top: $(addprefix $(CROSSTALK_REPORTS)/,$(addsuffix .summary.txt,$(CROSSTALK_CORNERS)))
-	cat $^
-
-$(CROSSTALK_REPORTS)/%.summary.txt: FORCE
-	$(call place_and_route,scripts/crosstalk.tcl,$(CROSSTALK_REPORTS)/$*.log,\
-	  CROSSTALK_CORNER=$* CROSSTALK_LIBS="$(call CORNER_LIBS,$(call UPPER,$*))" \
-	  CROSSTALK_TILE_LIB=$(TILE_VIEWS)/bpi_tile_$*.lib CROSSTALK_DB=$(CROSSTALK_DB) \
-	  CROSSTALK_SPEF=$(CROSSTALK_SPEF) CROSSTALK_SDC=$(TOP_SDC) CROSSTALK_HOOK=$(CROSSTALK_HOOK) \
-	  CROSSTALK_REPORTS=$(CROSSTALK_REPORTS))
 
 # Tile clock leads of a routed top against the tile's model, at SS and FF
 # (the finish step writes the same report for its own layout)

@@ -28,6 +28,31 @@ set reports $env(RESULTS_DIR)/reports
 file mkdir $reports
 report_cts -out_file $reports/4_cts.txt
 
+# Clock routing rules
+# The tree builder rules only the upper half of the tree. Every clock net
+# keeps its neighbours at twice the spacing. The leaf nets, which reach
+# every register on M2 and M3, where the register file and the FMA pipes
+# leave no room for it, keep the wider spacing on M4 and M5.
+create_ndr -name clock_spacing -spacing $env(CLOCK_NDR_SPACING)
+create_ndr -name clock_leaf -spacing $env(CLOCK_LEAF_NDR_SPACING)
+assign_ndr -ndr clock_spacing -all_clocks
+set block [ord::get_db_block]
+set leaf_rule [$block findNonDefaultRule clock_leaf]
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      $net setNonDefaultRule $leaf_rule
+      incr leaves
+      break
+    }
+  }
+}
+puts "clock routing rules: $leaves leaf nets on clock_leaf"
+
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again. Sign-off times each
 # corner alone, from that corner's own mean arrival, while both corners
@@ -44,7 +69,7 @@ foreach corner {ss ff} {
   puts [format "tree %s: setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 repair_design
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+repair_timing -setup -setup_margin [expr {$env(SETUP_MARGIN) + $env(COUPLING_SETUP_ALLOWANCE)}]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement

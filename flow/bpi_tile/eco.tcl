@@ -48,8 +48,8 @@ read_constraints $env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_input_delay {*}[at_mean_arrival core_clk] -min $env(INPUT_HOLD_DELAY) [all_inputs -no_clocks]
 
-# check
-set failed [eco_check $reports routed]
+# check, plain and with switching neighbours
+set failed [concat [eco_check $reports routed] [eco_check_coupled $reports routed]]
 set routed [file rootname $env(DB)]
 set results $env(RESULTS_DIR)/5_eco
 
@@ -72,26 +72,7 @@ if {![llength $failed]} {
     set before [eco_snapshot]
     global_route -start_incremental
 
-    # slew, capacitance and fanout
-    foreach mode [eco_modes $failed limits] {
-      set_mode $mode
-      repair_design
-    }
-
-    # setup, by sizing and then with buffers where sizing leaves a miss
-    foreach mode [eco_modes $failed setup] {
-      set_mode $mode
-      repair_timing -setup -sequence {size vt_swap} -setup_margin $env(SETUP_MARGIN)
-      if {[eco_worst_setup $mode] < $env(ECO_SETUP_GUARD)} {
-        repair_timing -setup -sequence {size vt_swap buffer} -setup_margin $env(SETUP_MARGIN)
-      }
-    }
-
-    # Hold repair can only add delay cells, so it has no sizing pass.
-    foreach mode [eco_modes $failed hold] {
-      set_mode $mode
-      repair_timing -hold -hold_margin $env(HOLD_MARGIN) -skip_cell_moves
-    }
+    eco_repair $failed
 
     # legalize and route the touched nets
     eco_legalize $before
@@ -100,8 +81,8 @@ if {![llength $failed]} {
     check_supply_pins
 
     set changes [eco_changes $before]
-    puts [format "eco round %d: %d cells resized, %d buffers added, %d cells moved, %d nets routed again" $round \
-      [llength [dict get $changes resized]] [llength [dict get $changes added]] \
+    puts [format "eco round %d: %d cells swapped to a threshold twin, %d resized, %d buffers added, %d cells moved, %d nets routed again" $round \
+      [llength [dict get $changes swapped]] [llength [dict get $changes resized]] [llength [dict get $changes added]] \
       [llength [dict get $changes moved]] [llength [dict get $changes nets]]]
     eco_clear_wires [dict get $changes nets]
     global_route -end_incremental
@@ -117,7 +98,7 @@ if {![llength $failed]} {
 
     # check again on the new wires
     eco_read_parasitics $env(RESULTS_DIR)/5_eco.spef
-    set failed [eco_check $reports round$round]
+    set failed [concat [eco_check $reports round$round] [eco_check_coupled $reports round$round]]
   }
   write_db $results.odb
   write_def $results.def

@@ -34,7 +34,7 @@ foreach corner {ss ff} {
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+repair_timing -setup -setup_margin [expr {$env(SETUP_MARGIN) + $env(COUPLING_SETUP_ALLOWANCE)}]
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -61,6 +61,20 @@ detailed_route -output_drc $reports/5_route_drc.rpt \
   -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
   -droute_end_iter $env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/5_antennas.txt
+
+# Repair on the extracted routes
+# Global routes give no useful reading of switching neighbours, so setup
+# and hold are repaired once more on the extracted wires, timed with them.
+# The place-and-route tool's own command for that comes from the tool
+# folder.
+if {![info exists env(ROUTED_REPAIR_HOOK)] || ![file readable $env(ROUTED_REPAIR_HOOK)]} {
+  error "no repair on extracted routes (ROUTED_REPAIR_HOOK)"
+}
+source $env(ROUTED_REPAIR_HOOK)
+repair_on_routes $env(SETUP_MARGIN) $env(CROSSTALK_HOLD_MARGIN)
+foreach corner {ss ff} {
+  puts [format "routed %s: setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 
 write_db $env(RESULTS_DIR)/5_route.odb
 write_def $env(RESULTS_DIR)/5_route.def

@@ -30,6 +30,17 @@ SLVT_MAX_PERCENT=28
 # Input hold is repaired against -10 ps, 30 ps under the constraints, for
 # the reason given in the clock tree script.
 INPUT_HOLD_DELAY=-10
+# The leaf nets' spacing, by layer, as multiples of each layer's own. At
+# double spacing on M3 the tile's global route asked for 76% of the tracks
+# and detailed routing did not close.
+CLOCK_LEAF_NDR_SPACING='M2:M3 *1 M4:M5 *2'
+
+# Setup repair after the tree and on global routes keeps this much (ps)
+# beyond SETUP_MARGIN for the neighbours that switch with a path once the
+# wires are drawn. Global routes give no useful reading of them, and the
+# divide unit's scan flops, the only size of their kind, lose up to 100 ps
+# to coupling on their long outputs.
+COUPLING_SETUP_ALLOWANCE=60
 
 # ECO
 # The tile's ECO times its own extraction, which reads more wire than

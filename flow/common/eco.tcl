@@ -46,6 +46,91 @@ proc eco_check {reports step} {
   return [lsort -unique $failed]
 }
 
+# The windowed crosstalk reading of each mode: setup at SS and hold at TT
+# and FF must meet their margins. Returns the misses as {mode check} pairs,
+# with the checks coupled_setup and coupled_hold.
+proc eco_check_coupled {reports step} {
+  if {![info exists ::env(CROSSTALK_HOOK)] || ![file readable $::env(CROSSTALK_HOOK)]} {
+    error "eco: no coupling settings for the windowed reading (CROSSTALK_HOOK)"
+  }
+  source $::env(CROSSTALK_HOOK)
+  set failed {}
+  coupling_on
+  foreach mode {func shift} {
+    set_mode $mode
+    eco_hold_test_ports $mode 1
+    foreach scene [lmap scene [get_scenes -modes $mode] {get_name $scene}] {
+      set corner [lindex [split $scene _] end]
+      set setup [worst_slack -max -scene $scene]
+      set hold [worst_slack -min -scene $scene]
+      puts [format "eco %s %s %s windowed: setup %.2f tns %.2f, hold %.2f tns %.2f" $step $mode $corner \
+        $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
+      if {$corner eq "ss" && $setup < $::env(CROSSTALK_SETUP_MARGIN)} {
+        lappend failed [list $mode coupled_setup]
+      }
+      if {$corner in {tt ff} && $hold < $::env(CROSSTALK_HOLD_CHECK)} {
+        lappend failed [list $mode coupled_hold]
+      }
+    }
+    set scenes [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+    set prefix $reports/5_eco_${step}_${mode}_windowed
+    report_checks -scenes $scenes -path_delay max -group_path_count 5 > ${prefix}_setup.txt
+    report_checks -scenes $scenes -path_delay min -group_path_count 5 > ${prefix}_hold.txt
+    eco_hold_test_ports $mode 0
+  }
+  coupling_plain
+  return [lsort -unique $failed]
+}
+
+# A level whose functional mode leaves its test ports free in the layout
+# steps names them in eco_held_in_func. The windowed reading holds them at
+# 0 there, as the constraints and sign-off do, since switching neighbours
+# only count on signals that toggle at speed.
+proc eco_hold_test_ports {mode held} {
+  if {$mode ne "func" || ![info exists ::eco_held_in_func]} {
+    return
+  }
+  if {$held} {
+    set_case_analysis 0 [get_ports $::eco_held_in_func]
+  } else {
+    unset_case_analysis [get_ports $::eco_held_in_func]
+  }
+}
+
+# Repairs of a round. They time with switching neighbours, which reads
+# later than plain timing on the late side and earlier on the early side,
+# so what meets it meets plain timing too, and hold repair sees the
+# windowed setup slack that its delay cells would take. Setup repair swaps
+# thresholds first, since a cell's twin of another threshold has the same
+# pins and needs no new wires, then sizes, and buffers last.
+proc eco_repair {failed} {
+  source $::env(CROSSTALK_HOOK)
+  coupling_repair
+  foreach mode [eco_modes $failed limits] {
+    set_mode $mode
+    repair_design
+  }
+  set guard [expr {max($::env(ECO_SETUP_GUARD), $::env(CROSSTALK_SETUP_MARGIN))}]
+  foreach mode [eco_modes $failed {setup coupled_setup}] {
+    set_mode $mode
+    eco_hold_test_ports $mode 1
+    foreach sequence {{vt_swap} {size vt_swap} {size vt_swap buffer}} {
+      repair_timing -setup -sequence $sequence -setup_margin $::env(SETUP_MARGIN)
+      if {[eco_worst_setup $mode] >= $guard} {
+        break
+      }
+    }
+    eco_hold_test_ports $mode 0
+  }
+
+  # Hold repair can only add delay cells, so it has no sizing pass.
+  foreach mode [eco_modes $failed {hold coupled_hold}] {
+    set_mode $mode
+    repair_timing -hold -hold_margin [expr {max($::env(CROSSTALK_HOLD_MARGIN), $::env(CROSSTALK_HOLD_CHECK) + 2)}] -skip_cell_moves
+  }
+  coupling_plain
+}
+
 # Master, place and orientation of every cell, and the pins of every
 # signal net, to tell afterwards what the repair changed
 proc eco_snapshot {} {
@@ -79,7 +164,7 @@ proc eco_net_pins {net} {
 proc eco_changes {snapshot} {
   lassign $snapshot cells nets
   set block [ord::get_db_block]
-  set changes [dict create added {} resized {} moved {} nets {}]
+  set changes [dict create added {} resized {} swapped {} moved {} nets {}]
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -87,7 +172,11 @@ proc eco_changes {snapshot} {
       set kind added
     } else {
       lassign [dict get $cells $name] master location orient
-      if {[[$inst getMaster] getName] ne $master} {
+      if {[[$inst getMaster] getName] ne $master && [eco_twins [$inst getMaster] $master]} {
+        set kind swapped
+        dict lappend changes $kind $name
+        continue
+      } elseif {[[$inst getMaster] getName] ne $master} {
         set kind resized
       } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
         set kind moved
@@ -116,6 +205,19 @@ proc eco_changes {snapshot} {
   return $changes
 }
 
+# Two masters are threshold twins when their names differ only in the last
+# field and their outlines match; their pins lie alike, so the wires stay.
+proc eco_twins {master name} {
+  set other [[ord::get_db] findMaster $name]
+  if {$other eq "NULL"} {
+    return 0
+  }
+  regsub {_[^_]*$} [$master getName] {} stem
+  regsub {_[^_]*$} $name {} other_stem
+  expr {$stem eq $other_stem && [$master getWidth] == [$other getWidth]
+    && [$master getHeight] == [$other getHeight]}
+}
+
 # Holds every cell that the repair left alone while the new and resized
 # ones are legalized, so that only those move.
 proc eco_legalize {snapshot} {
@@ -124,7 +226,8 @@ proc eco_legalize {snapshot} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+            || [eco_twins [$inst getMaster] [lindex [dict get $cells $name] 0]])} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -158,9 +261,15 @@ proc eco_worst_setup {mode} {
   tcl::mathfunc::min {*}[lmap scene [get_scenes -modes $mode] {worst_slack -max -scene [get_name $scene]}]
 }
 
-# Modes in which a check failed
-proc eco_modes {failed check} {
-  lmap item [lsearch -all -inline -index 1 $failed $check] {lindex $item 0}
+# Modes in which one of the checks failed
+proc eco_modes {failed checks} {
+  set modes {}
+  foreach item $failed {
+    if {[lindex $item 1] in $checks && [lindex $item 0] ni $modes} {
+      lappend modes [lindex $item 0]
+    }
+  }
+  return $modes
 }
 
 proc eco_router_violations {report} {

@@ -588,6 +588,28 @@ if {$tile_pads} {
 puts "tile leads: $tile_pads buffers"
 write_tile_leads $reports/4_tile_leads.txt $tile_libs
 
+# Clock routing rules
+# The trunk runs up to 160 um between repeaters on M6 and M7 beside the
+# spine and result wires, so its nets, from the pin to the taps, get a rule
+# of their own (TRUNK_NDR_WIDTH, TRUNK_NDR_SPACING). Every other clock net
+# keeps its neighbours at twice the spacing.
+create_ndr -name clock_trunk -width $env(TRUNK_NDR_WIDTH) -spacing $env(TRUNK_NDR_SPACING)
+create_ndr -name clock_spacing -spacing $env(CLOCK_NDR_SPACING)
+assign_ndr -ndr clock_spacing -all_clocks
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set ruled [list [[$block findBTerm core_clk] getNet]]
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clktrunk* [[$iterm getInst] getName]]} {
+      lappend ruled $net
+    }
+  }
+}
+foreach net $ruled {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "clock routing rules: [llength $ruled] trunk nets on clock_trunk"
+
 # repair
 foreach corner {ss ff} {
   puts [format "tree %s: setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

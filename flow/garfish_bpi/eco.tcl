@@ -53,109 +53,27 @@ set_propagated_clock [all_clocks]
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 
+# Output hold of the core ports against an earlier edge
+# Sign-off and the crosstalk estimate time one corner a session, and count
+# the port budgets from that corner's own mean arrival. This session's
+# three corners pick another reference register, which read the hold of
+# res_t at FF 10.5 ps better than a session of FF alone. The core outputs
+# are therefore held OUTPUT_HOLD_DELAY against the reference here.
+set core_outputs [get_ports {job_ready res_valid res_tag[*] res_hit res_t[*] res_u[*] res_v[*] fill_ready
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min $env(OUTPUT_HOLD_DELAY) $core_outputs
+
 set_mode shift
 read_constraints $env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Tap trim
-# The clock step matches the trunk's taps on estimated wires, which put
-# the long trunk wires to the channel taps about 80 ps slower than their
-# extraction. A tap that got pads for it, such as the centre's, then
-# clocks its registers late once routed. On the extracted wires, a tap
-# whose registers trail those of the taps without pads by more than half a
-# pad's delay loses that many pads, nearest the tap first.
+# Held at 0 for the windowed reading of functional mode
+set eco_held_in_func {scan_en test_mode}
+
+# Tap trim, once more on the ECO's own extraction
+source flow/garfish_bpi/tap_trim.tcl
 set_mode func
-set block [ord::get_db_block]
-proc tap_cell_of {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match clktap_* [$driver getName]]} {
-      return $driver
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-proc tap_pads {tap} {
-  set pads {}
-  set net [[$tap findITerm A] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clktrunk_pad* [$driver getName]]} {
-      return $pads
-    }
-    lappend pads $driver
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set tap_times [dict create]
-dict for {pin time} [dict get [::clock_arrival::sinks core_clk] ss] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set tap [tap_cell_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
-  if {$tap ne ""} {
-    dict lappend tap_times [$tap getName] $time
-  }
-}
-set free {}
-dict for {name times} $tap_times {
-  if {![llength [tap_pads [$block findInst $name]]]} {
-    lappend free {*}$times
-  }
-}
-set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-set trimmed {}
-set trim_report [open $reports/5_eco_taps.txt w]
-puts $trim_report "tap registers_ps target_ps pads removed"
-foreach name [lsort -dictionary [dict keys $tap_times]] {
-  set tap [$block findInst $name]
-  set times [dict get $tap_times $name]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set pads [tap_pads $tap]
-  set count 0
-  if {[llength $pads]} {
-    set step [expr {[clock_arrival [get_pins [[lindex $pads 0] getName]/Y] ss] \
-      - [clock_arrival [get_pins [[lindex $pads 0] getName]/A] ss]}]
-    set count [expr {min([llength $pads], max(0, round(($mean - $target) / $step)))}]
-  }
-  puts $trim_report [format "%s %.1f %.1f %d %d" $name $mean $target [llength $pads] $count]
-  foreach pad [lrange $pads 0 [expr {$count - 1}]] {
-    set input [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    $input setDoNotTouch 0
-    $output setDoNotTouch 0
-    $tap setDoNotTouch 0
-    $pad setDoNotTouch 0
-    [$tap findITerm A] disconnect
-    [$pad findITerm A] disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
-    [$tap findITerm A] connect $input
-    $input setDoNotTouch 1
-    $tap setDoNotTouch 1
-    lappend trimmed [$input getName]
-  }
-}
-close $trim_report
-puts "tap trim: [llength $trimmed] pads removed"
+set trimmed [trim_taps $reports/5_eco_taps.txt]
 if {[llength $trimmed]} {
   set_global_routing_layer_adjustment $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) $env(ROUTE_ADJUSTMENT)
   global_route -start_incremental
@@ -171,8 +89,8 @@ if {[llength $trimmed]} {
   eco_read_parasitics $env(RESULTS_DIR)/5_eco.spef
 }
 
-# check
-set failed [eco_check $reports routed]
+# check, plain and with switching neighbours
+set failed [concat [eco_check $reports routed] [eco_check_coupled $reports routed]]
 set routed [file rootname $env(DB)]
 set results $env(RESULTS_DIR)/5_eco
 
@@ -199,26 +117,7 @@ if {![llength $failed] && [llength $trimmed]} {
     set before [eco_snapshot]
     global_route -start_incremental
 
-    # slew, capacitance and fanout
-    foreach mode [eco_modes $failed limits] {
-      set_mode $mode
-      repair_design
-    }
-
-    # setup, by sizing and then with buffers where sizing leaves a miss
-    foreach mode [eco_modes $failed setup] {
-      set_mode $mode
-      repair_timing -setup -sequence {size vt_swap} -setup_margin $env(SETUP_MARGIN)
-      if {[eco_worst_setup $mode] < $env(ECO_SETUP_GUARD)} {
-        repair_timing -setup -sequence {size vt_swap buffer} -setup_margin $env(SETUP_MARGIN)
-      }
-    }
-
-    # Hold repair can only add delay cells, so it has no sizing pass.
-    foreach mode [eco_modes $failed hold] {
-      set_mode $mode
-      repair_timing -hold -hold_margin $env(HOLD_MARGIN) -skip_cell_moves
-    }
+    eco_repair $failed
 
     # legalize and route the touched nets
     eco_legalize $before
@@ -227,8 +126,8 @@ if {![llength $failed] && [llength $trimmed]} {
     check_supply_pins
 
     set changes [eco_changes $before]
-    puts [format "eco round %d: %d cells resized, %d buffers added, %d cells moved, %d nets routed again" $round \
-      [llength [dict get $changes resized]] [llength [dict get $changes added]] \
+    puts [format "eco round %d: %d cells swapped to a threshold twin, %d resized, %d buffers added, %d cells moved, %d nets routed again" $round \
+      [llength [dict get $changes swapped]] [llength [dict get $changes resized]] [llength [dict get $changes added]] \
       [llength [dict get $changes moved]] [llength [dict get $changes nets]]]
     eco_clear_wires [dict get $changes nets]
     global_route -end_incremental
@@ -244,7 +143,7 @@ if {![llength $failed] && [llength $trimmed]} {
 
     # check again on the new wires
     eco_read_parasitics $env(RESULTS_DIR)/5_eco.spef
-    set failed [eco_check $reports round$round]
+    set failed [concat [eco_check $reports round$round] [eco_check_coupled $reports round$round]]
   }
   write_db $results.odb
   write_def $results.def

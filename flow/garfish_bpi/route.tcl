@@ -79,5 +79,34 @@ detailed_route -output_drc $reports/5_route_drc.rpt \
   -droute_end_iter $env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/5_antennas.txt
 
+# Tap trim on the extracted wires, ahead of the repair that they time
+source flow/common/eco.tcl
+source flow/garfish_bpi/tile_leads.tcl
+source flow/garfish_bpi/tap_trim.tcl
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+set trimmed [trim_taps $reports/5_route_taps.txt]
+if {[llength $trimmed]} {
+  global_route -start_incremental
+  eco_clear_wires $trimmed
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_route_drc.rpt \
+    -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $env(ROUTE_ITERATIONS) -verbose 1
+}
+
+# Repair on the extracted routes
+# Global routes give no useful reading of switching neighbours, so setup
+# and hold are repaired once more on the extracted wires, timed with them.
+# The place-and-route tool's own command for that comes from the tool
+# folder.
+if {![info exists env(ROUTED_REPAIR_HOOK)] || ![file readable $env(ROUTED_REPAIR_HOOK)]} {
+  error "no repair on extracted routes (ROUTED_REPAIR_HOOK)"
+}
+source $env(ROUTED_REPAIR_HOOK)
+repair_on_routes $env(SETUP_MARGIN) $env(CROSSTALK_HOLD_MARGIN)
+foreach corner {ss ff} {
+  puts [format "routed %s: setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
 write_db $env(RESULTS_DIR)/5_route.odb
 write_def $env(RESULTS_DIR)/5_route.def

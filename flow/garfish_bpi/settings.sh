@@ -44,6 +44,11 @@ CLOCK_GATE_CELL=ICGx8DC_ASAP7_75t_SL
 TRUNK_BUFFER=BUFx24_ASAP7_75t_SL
 TRUNK_PITCH=160
 TRUNK_LAYERS=M6-M7
+# Trunk nets' width and spacing, multiples of each layer's own. The router
+# wrote every wire of a double-width trunk as a default-width taper, which
+# keeps neither width nor spacing, so the trunk keeps double spacing only.
+TRUNK_NDR_WIDTH='*1'
+TRUNK_NDR_SPACING='*2'
 # Taps are matched with TRUNK_PAD_BUFFER, about TRUNK_PAD_DELAY ps each at
 # SS, in at most TRUNK_PAD_ROUNDS rounds. A pad in front of a tile's clock
 # pin drives the pin's large load and takes about TILE_PAD_DELAY ps once
@@ -54,6 +59,9 @@ TRUNK_PAD_ROUNDS=3
 TILE_PAD_DELAY=35
 
 # ECO
+# Output hold of the core ports, in the ECO, against the reference
+# register (ps); the reason is given in the ECO script.
+OUTPUT_HOLD_DELAY=-12
 # The top's ECO read setup up to 10.2 ps better than sign-off on the same
 # path, so setup counts as failed below 12 ps.
 ECO_SETUP_GUARD=12
