@@ -13,7 +13,7 @@ SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_T
   TILE_VIEW_PARASITICS=extracted SCAN_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
   SCAN_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 
-SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing \
+SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing crosstalk \
   scan-tile scan-top xreset check-floorplan proofs gating-check test-top-unit test-unit-mutants handoff-checks
 
 .PHONY: signoff
