@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second review of the plan added the
-cases R-1 to R-5, and a read of the signed-off layouts as an integrator
-would read them added C-1 to C-11. Each row gives the failing case, the fix and the test or
+cases R-1 to R-5, a read of the signed-off layouts as an integrator
+would read them added C-1 to C-11, and a read of release 1.0 for signal
+integrity added C-12 to C-19. Each row gives the failing case, the fix and the test or
 run that covers it. Bench runs are named by their plusargs
 (``test=workload`` and so on, see the test plan).
 
@@ -200,9 +201,10 @@ run that covers it. Bench runs are named by their plusargs
        the tiles with the router's crosstalk repair off, and no sign-off
        check analyses crosstalk.
      - medium
-     - None in sign-off. Crosstalk is stated as unchecked, and the
-       place-and-route tool's estimate is recorded without repair.
-     - ``make crosstalk-top``; ``runs/2026-12-23_crosstalk.rst``.
+     - None in sign-off. The place-and-route tool's estimate became an own
+       check with bounds (C-13 to C-15).
+     - ``make crosstalk``; ``runs/2026-12-23_crosstalk.rst``,
+       ``runs/2026-12-24_signal_integrity.rst``.
    * - C-6
      - No test checks that a clock gate ever closes; seven mutant
        survivors were power-only.
@@ -261,3 +263,79 @@ run that covers it. Bench runs are named by their plusargs
        give their budget and a hold margin for the long input wires.
      - ``make model-check`` (both levels within 0.8 ps on an ideal ramp;
        the driving-cell difference listed).
+   * - C-12
+     - The clock nets below the tree's upper half had no routing rule, and
+       the top's trunk ran about 1,000 um on M6 and M7 beside spine and
+       result wires at minimum spacing.
+     - medium
+     - Rules on every clock net: the trunk and the top's tree at double
+       spacing, the tile's upper tree at double spacing, its leaf nets at
+       double spacing on M4 and M5. Double width on the trunk was written
+       as default tapers by the router in three tries, and the tile did
+       not route with double spacing on M3, so neither stands.
+     - The routed DEFs' rules (``scripts/cut_tracks.py``); sign-off
+       clocks check; ``runs/2026-12-24_signal_integrity.rst``.
+   * - C-13
+     - The estimate took the top's setup at SS to -36.4 ps (7 ends) with
+       switching neighbours counted, on the spine, result and APB
+       crossing paths; the router's crosstalk repair, once tried, added
+       13,477 buffers and overflowed.
+     - high
+     - Both routing stages repair again on extracted routes timed with
+       switching neighbours, and the ECO stages check and repair that
+       reading. Double spacing on the buses would take 95% of M6 at the
+       densest cut, so they keep default spacing.
+     - ``make crosstalk`` (top +13.4 ps at SS, +4.6 ps hold at FF).
+   * - C-14
+     - The tile had no crosstalk estimate; on the 1.0 layout its windowed
+       setup at SS was -94.6 ps on 243 ends, led by the divide unit's
+       SDFHx1 outputs.
+     - high
+     - A 60 ps setup allowance in the tile's repairs before routing and
+       the repair on extracted routes; the estimate covers the tile.
+     - ``make crosstalk`` (tile +15.0 ps at SS, +5.2 ps hold at FF).
+   * - C-15
+     - The estimate covered the top at SS and FF in functional mode only
+       and judged nothing.
+     - medium
+     - Both levels, both modes, SS, TT and FF, with setup at SS and hold
+       at TT and FF as bounds, in ``make signoff``.
+     - ``make crosstalk``; its failure on the 1.0 layouts.
+   * - C-16
+     - The ECO's three-corner session reads port budgets from another
+       reference register than a session of one corner, and read the hold
+       of ``res_t`` at FF 10.5 ps better than the estimate.
+     - medium
+     - The top's ECO holds its core outputs 12 ps early
+       (``OUTPUT_HOLD_DELAY``) and keeps 12 ps of windowed setup.
+     - ``make crosstalk`` (``res_t`` hold at FF).
+   * - C-17
+     - Coupling between the top's wires over the tiles and the tiles' own
+       wires is in neither SPEF, and the tool gives no coupling on clock
+       nets and no noise on quiet nets.
+     - low
+     - None. An estimate from the layer directions and the extraction
+       rules (at most a fifth to a quarter more load on a spine stage's
+       wire) is stated, and the rest is listed as unchecked.
+     - ``runs/2026-12-24_signal_integrity.rst``; integration notes,
+       section Limits of the checks.
+   * - C-18
+     - The top held 50,352 cells of its own against an estimate of about
+       15,000, with no count by kind, and the closing repairs could add
+       cells unseen.
+     - low
+     - The final DEF's cells are counted by kind (logic, registers,
+       repeaters, hold buffers, clock cells) at both levels before and
+       after: the top has 54,844 (4,376 more hold buffers from the
+       windowed hold repair, 86 fewer clock cells). Both levels pass
+       sign-off again with the ECO stage in the build.
+     - ``scripts/cell_kinds.py``; both sign-off runs;
+       ``runs/2026-12-24_signal_integrity.rst``.
+   * - C-19
+     - The README named release 1.0 by a tag, which a fresh clone of the
+       landed repository does not carry.
+     - low
+     - Releases are named by commit in a table of releases in the README
+       and in each release record.
+     - ``runs/2026-12-24_release_1_1.rst`` (make signoff with the release
+       flags and make handoff from a clean checkout of the commit).

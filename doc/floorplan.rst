@@ -342,34 +342,67 @@ The worst setup path lies inside the tiles' divide units, and the worst
 hold at FF is the tile's own. The spine's hold into and out of the tiles,
 which the early taps are for, holds 21 ps at FF.
 
+Clock routing rules
+-------------------
+
+Every clock net carries a non-default rule, set by the clock tree steps.
+The top's trunk (``clock_trunk``, 29 nets from the pin to the taps) and
+the tree below the taps (``clock_spacing``) keep twice the minimum spacing
+at default width. The router wrote every double-width trunk wire as a
+default-width taper, which keeps neither width nor spacing, so the trunk
+has no wider metal. In the tile the upper tree keeps twice the spacing on
+every layer, and the 108 leaf nets (``clock_leaf``) on M4 and M5 only: with
+the wider spacing on M3 the tile's global route asked for 76% of the
+tracks, against 72% without it, and detailed routing did not close.
+
+A ruled wire among default wires takes three tracks, its own and one free
+on each side. The densest cut of the top crosses tile 9 (or tile 1), where
+M6 is the only horizontal layer that the top has over the tiles. There M6
+has 2,029 tracks, of which the straps leave 1,741. On ``top-route-11`` the
+830 spine and result nets and the 3 trunk nets that cross it take 839 of
+them (48%), the trunk 9. At twice the spacing the buses would take about
+1,660 tracks, 95% of the free ones, against the 75% that global routing
+may fill, so they keep default spacing. ``scripts/cut_tracks.py`` counts
+these tracks from the routed DEF.
+
 Crosstalk estimate
 ------------------
 
-The sign-off command does not analyse crosstalk, so ``make crosstalk-top``
-estimates it on the routed and extracted top (``scripts/crosstalk.tcl``),
-one session for each of SS and FF. The place-and-route tool times the top
-twice from the extracted coupling capacitances. With coupling off it
-counts them as capacitance to ground, as the layout steps and sign-off do.
-With coupling on
-it also slows or speeds up each net by the neighbours whose timing windows
-meet its own. The tool's own settings for the two readings stand in the
-tool folder. Nothing is repaired and the database is not written.
+The sign-off command does not analyse crosstalk, so ``make crosstalk``
+estimates it on both routed and extracted levels (``scripts/crosstalk.tcl``),
+one session for each level, mode and corner (SS, TT, FF). The
+place-and-route tool times the level twice from the extracted coupling
+capacitances. With coupling off it counts them as capacitance to ground,
+as the layout steps and sign-off do. With coupling on (the windowed
+reading) it also slows or speeds up each net by the neighbours whose
+timing windows meet its own. A third, upper reading adds the tool's
+further sign-off factors. The tool's own settings for the readings stand
+in the tool folder. Nothing is repaired and the database is not written.
 
-The script reads three groups of nets:
-
-- spine: the outputs of ``g_half*.u_spine.*`` and the repeater chains
-  behind them, up to the tiles' pins and the next registers
-- result: the tiles' ``result_*`` outputs, the outputs of the collectors
-  and the arbiter with their repeater chains, and the ``res_*`` ports
-- all: every net of the top
-
+The script reads groups of nets. At the top these are the spine (the
+outputs of ``g_half*.u_spine.*`` and their repeater chains up to the tiles'
+pins and the next registers), the result buses (the tiles' ``result_*``
+outputs, the collectors' and arbiter's outputs with their chains, and the
+``res_*`` ports) and all nets. In the tile they are the port nets (from
+the inputs through their repeaters, and into the outputs) and all nets.
 For each group it reports the worst setup and hold slack of the paths
-through the group with coupling off and on, the largest change in arrival
-of the worst path to an endpoint, and the largest change in a net's stage
-(the driver's cell arc and its wire to the slowest load). Every net's
-change goes to ``ss.nets.txt`` and ``ff.nets.txt``, the couplings of the
-nets that change most to ``ss.couplings.txt`` and ``ff.couplings.txt``,
-all in ``build/garfish_bpi/crosstalk``. The script stops on a missing
-input, on a loaded driver without parasitics, and where the off reading
-differs from the tool's plain timing by more than 0.01 ps. The figures of
-``top-route-7`` are in the run record Top crosstalk estimate.
+through it with coupling off and on, the largest change in arrival of the
+worst path to an endpoint and the largest change in a net's stage (the
+driver's arc and its wire to the slowest load). It also reports every
+clock's register arrival with coupling off and on and the largest change
+of a clock net's stage, which the tool leaves at zero. The summaries,
+every net's change, the couplings of the nets that change most and the
+worst windowed and upper paths go to ``build/LEVEL/crosstalk``.
+
+A session fails where the windowed reading of all nets misses setup at SS
+or hold at TT or FF. It also stops on a missing input, on a loaded driver
+without parasitics, and where the off reading differs from the plain one
+by more than 0.01 ps. ``make signoff`` runs the estimate after flat
+timing. On the 1.0 layouts it failed at SS in functional mode at both
+levels (tile -94.6 ps, top -36.4 ps). The layout steps meet it as follows.
+Both routing stages repair setup and hold once more on the extracted
+routes timed with the windowed reading, and the ECO stages check that
+reading and repair under it, threshold swaps first. The tile keeps a 60 ps
+setup allowance in its repairs before routing, since global routes give
+no useful windowed reading. The figures are in the run record Signal
+integrity at both levels.

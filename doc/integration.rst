@@ -7,9 +7,10 @@ across its north edge, the L1 data cache across its south edge and the APB
 across its west edge. The block is fed from bumps over its M9 straps.
 Inside it sit sixteen copies of the hardened tile ``bpi_tile``, six SRAMs
 and the logic of the top, and the core sees none of them apart from the
-views. The figures below come from the signed-off layout of run
-``top-route-7``, which is built on the tile of run
-``2026-12-23_tile_route_3``, and each figure names its run.
+views. Each figure below names the run that made it. Release 1.1 hands
+off the layout of run ``top-route-11``, built on the tile of run
+``2026-12-24_tile_route_si``; figures that name an earlier run were not
+measured again on it.
 
 Outline
 -------
@@ -154,9 +155,9 @@ feeds them. Whatever drops ahead of the bumps is outside these figures.
 =========  =====  ======================  ======================  ============================
 Level      Share  VDD                     VSS                     Run
 =========  =====  ======================  ======================  ============================
-Tile       1.0%   0.19% (1.34 mV)         0.18% (1.28 mV)         ``2026-12-23_tile_route_3``
-Top grid   2.0%   0.96% (6.69 mV)         0.80% (5.58 mV)         ``top-route-7``
-Sum        3%     1.15%                   0.98%
+Tile       1.0%   0.19% (1.32 mV)         0.21% (1.48 mV)         ``2026-12-24_tile_route_si``
+Top grid   2.0%   0.96% (6.71 mV)         0.80% (5.59 mV)         ``top-route-11``
+Sum        3%     1.15%                   1.01%
 =========  =====  ======================  ======================  ============================
 
 The worst top drops lie at the SRAMs ``u_patch_ram.u_ram2`` (VDD) and
@@ -167,11 +168,11 @@ all tiles busy:
 =============================  ==========  ==================================
 Part                           Power (mW)  Source
 =============================  ==========  ==================================
-16 tiles                       53.98       3.374 mW each, tile sign-off run
-                                           (``2026-12-23_tile_route_3``)
+16 tiles                       55.00       3.438 mW each, tile sign-off run
+                                           (``2026-12-24_tile_route_si``)
 6 SRAMs                        24.33       4.06 mW each, see below
-Top's cells                    4.09        top sign-off (``top-route-7``)
-Block                          82.40       top sign-off (``top-route-7``)
+Top's cells                    4.74        top sign-off (``top-route-11``)
+Block                          84.07       top sign-off (``top-route-11``)
 =============================  ==========  ==================================
 
 Each SRAM is counted with the specification's 1.5 mW and with the 2.56 mW
@@ -201,6 +202,13 @@ edge (y = 51.468 um, M4) and drives a tree of five buffers in the APB strip
 between them passes a two-flop synchronizer whose delay the constraints
 bound to one core period.
 
+Every clock net has a routing rule. The trunk, from the pin to the taps,
+and the top's tree below the taps keep twice the minimum spacing to their
+neighbours at default width. In the tile the upper tree keeps twice the
+spacing on every layer and the leaf nets on M4 and M5, where most of their
+length runs. A wire of the core routed near the block's edge sees none of
+these nets, since the abstract obstructs every layer.
+
 The input and output budgets of the block count from the mean clock
 arrival at its port registers, the registers that the ports' paths start
 or end at. That mean is the block's insertion delay as the core sees it.
@@ -211,25 +219,25 @@ of both levels.
 ==========================================  ================  ================  ============================
 Figure (ps)                                 SS                FF                Run
 ==========================================  ================  ================  ============================
-core_clk, mean at the registers             455.9             313.1             ``top-route-10``, sign-off
-core_clk, port registers' largest distance  32.6              46.4              ``top-route-10``, sign-off
+core_clk, mean at the registers             431.8             291.5             ``top-route-11``, sign-off
+core_clk, port registers' largest distance  27.2              39.4              ``top-route-11``, sign-off
 from that mean (limit 55.55)
-core_clk, top's registers                   406.9 to 481.3    262.8 to 331.1    ``top-route-10``
-core_clk, tiles' registers                  385.2 to 494.4    233.4 to 334.1    ``top-route-10``
-core_clk, SRAM clock pins                   365.2 to 461.5    226.3 to 286.6    ``top-route-10``
-core_clk, tiles' clock pins                 245.7 to 283.4    152.2 to 208.2    ``top-route-10``
-Tile insertion delay, mean                  181.7             107.7             ``2026-12-23_tile_route_3``,
+core_clk, top's registers                   395.0 to 465.5    249.1 to 325.1    ``top-route-11``
+core_clk, tiles' registers                  373.6 to 474.7    233.8 to 326.0    ``top-route-11``
+core_clk, SRAM clock pins                   464.2 to 488.9    283.7 to 294.1    ``top-route-11``
+core_clk, tiles' clock pins                 238.7 to 275.8    152.6 to 201.5    ``top-route-11``
+Tile insertion delay, mean                  178.1             106.3             ``2026-12-24_tile_route_si``,
                                                                                 sign-off
-pclk, mean (flat session)                   69.3              42.7              ``top-route-10``
-pclk, APB registers                         67.1 to 71.5      41.1 to 44.0      ``top-route-10``
+pclk, mean (flat session)                   66.2              40.9              ``top-route-11``
+pclk, APB registers                         64.1 to 68.2      39.6 to 42.1      ``top-route-11``
 ==========================================  ================  ================  ============================
 
 Arrivals are of the rising edge and count from the block's clock pin
 (the tile's pin for its insertion delay). The ranges run from the earliest
 to the latest arrival, without the constraints' 5% derates, in a session
 that links the top with each tile's routed netlist and parasitics. The
-tiles' registers lie about 8 ps earlier on average than the top's (436.5
-against 444.5 ps at SS), which the block's timing includes. A core path into or out of the block meets
+tiles' registers lie about 5 ps earlier on average than the top's (421.7
+against 426.4 ps at SS), which the block's timing includes. A core path into or out of the block meets
 only its port registers.
 
 Port budgets
@@ -261,12 +269,12 @@ requirement. In mode ``shift`` both clocks run at 10 ns and each port has
 4000 ps each way. Clock uncertainty is 33 ps for setup and 8 ps for hold.
 
 As an example, take ``job_valid`` at SS. The job queue's registers see the
-core_clk edge about 455 ps after it reaches the pin. If the traversal unit
+core_clk edge about 432 ps after it reaches the pin. If the traversal unit
 clocks its output register at that moment, it may spend up to 500 ps
 from that edge to the pin, and the block keeps the rest of the 1111 ps
 period. The block's worst setup path in sign-off starts at this pin and
-ends at the job queue's ready flop, with 38.1 ps of slack (run
-``top-route-10``). The plain way to meet the budgets is the one that the top
+ends at the job queue's count register, with 114.4 ps of slack (run
+``top-route-11``). The plain way to meet the budgets is the one that the top
 uses for its tiles: the core taps the block's ``core_clk`` pin earlier than
 the core's registers on these buses by the block's insertion delay.
 
@@ -477,11 +485,19 @@ Limits of the checks
 
 These parts of the block are not checked, or rest on estimates:
 
-* Crosstalk. The router's crosstalk repair is off at the top, because it
-  added 12,442 buffers in run ``top-route-2`` and cost about 65 ps of setup
-  at global route. No sign-off check analyses crosstalk, so coupling on the
-  top's long buses over the tiles and on the core's wires near the pins is
-  not judged.
+* Crosstalk. No sign-off check analyses it. The project's own estimate
+  (``make crosstalk``, part of ``make signoff``) times both levels in both
+  modes at SS, TT and FF with the neighbours that switch within a net's
+  timing window, and fails unless setup holds at SS and hold at TT and FF.
+  On the hand-off layouts that reading gives setup +15.0 ps (tile) and
+  +13.4 ps (top) at SS, and hold +5.2 ps and +4.6 ps at FF. With the
+  tool's further sign-off factors, which rest on no wire, hold at FF reads
+  -4.6 ps and -16.3 ps. Noise on quiet nets (glitches on resets, enables
+  and clock pins), coupling onto the clock trees, which the tool does not
+  give, and coupling between the top's wires and the tiles' wires under
+  them are not analysed. For the last, the extraction rules give at most
+  0.027 fF/um more on an M6 wire over the tile's M5 (run record Signal
+  integrity at both levels).
 * The SRAM. Its Liberty is a typical view only, which serves all corners
   with a 10% derate, so each figure that rests on the SRAM's timing is an
   estimate. Its power is the specification's 1.5 mW plus the Liberty's

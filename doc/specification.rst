@@ -693,19 +693,19 @@ Sign-off
 
 Each level is judged by the sign-off command against the limits of this
 specification. Its timing counts coupling capacitance as capacitance to
-ground, and none of its checks analyses crosstalk, so crosstalk is
-unchecked at both levels. The top is the more exposed level. The job spine
-and the result buses run up to 450 um on M6 over the tiles, and the
-router's crosstalk repair is turned off there because it added more than
-12,000 buffers and overflowed global routing.
+ground, and none of its checks analyses crosstalk. The project's own
+crosstalk estimate therefore joins sign-off as a bound. Each level, in
+both modes, must meet setup at SS and hold at TT and FF when every net is
+also slowed or sped up by the neighbours whose timing windows meet its
+own, as the place-and-route tool reads them from the extracted coupling.
+The tool's upper reading, which adds its further sign-off factors, is
+recorded with its worst paths, and hold at FF under it is an aim, not a
+bound. Noise on quiet nets, coupling onto the clock trees and coupling
+between the top's wires and the tiles' wires are not estimated.
 
-The place-and-route tool's estimate on the routed top of ``top-route-7``
-counts the neighbours whose timing windows meet a net's own. It takes
-setup at SS from +105.9 to +22.8 ps and hold at FF from +7.2 to -2.7 ps
-(two SRAM write-data pins fed by the fill port). With the tool's further
-sign-off factors, which have no basis in the wires, it gives -99.2 ps and
--13.1 ps. Noise on quiet nets, crosstalk on the clock trees and crosstalk
-inside the tile are not estimated.
+Every clock net has a routing rule with at least twice the minimum
+spacing (in the tile's leaf nets on M4 and M5), so that switching data
+never runs on the track next to a clock wire there.
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 Release 1.0: make signoff and make handoff from a clean checkout
 ================================================================
 
-Release 1.0 is commit 56de691 (tag ``v1.0``). In a fresh clone of it, with
+Release 1.0 is commit 56de691. In a fresh clone of it, with
 an empty build folder, we ran::
 
     make signoff SIGNOFF_FLAGS=--release

@@ -34,3 +34,9 @@ top-route-10,garfish_bpi,route,-47.1,-140.1,3.6,2919,,,,,global routes; setup re
 top-route-10,garfish_bpi,final,33.5,0,11.3,,0,6752,76,50352,ECO stage removed 3 of the centre tap's 6 pads on extracted wires and added 1169 hold buffers; SIGNOFF PASS: setup 38.1 ps hold 11.5 ps (FF); port-register skew 32.6 ps SS 46.4 ps FF; mean clock arrival 455.9 ps SS
 release-1.0,bpi_tile,signoff,52.5,0,8.5,,0,3470,65,25254,make signoff --release from a clean checkout of 56de691; SIGNOFF PASS; DEF identical to 2026-12-23_tile_route_3
 release-1.0,garfish_bpi,signoff,38.1,0,11.5,,0,6752,76,50352,make signoff --release and make handoff from a clean checkout of 56de691; SIGNOFF PASS; DEF identical to top-route-10; 28 hand-off files
+2026-12-24_tile_route_si,bpi_tile,cts,103.7,0,9.9,,,3478,65,,clock_spacing on the upper tree and clock_leaf (double spacing on M4 and M5) on the leaf nets; 60 ps coupling allowance in setup repair
+2026-12-24_tile_route_si,bpi_tile,route,85.9,0,9.4,12291,,3541,66,,global routes after repair; overflow against the 25% of tracks held back
+2026-12-24_tile_route_si,bpi_tile,final,100.7,0,8.2,,0,3558,66,25680,extracted after repair on extracted routes with switching neighbours; ECO changed nothing; SIGNOFF PASS except record (1.0 figures): setup 113.5 ps hold 7.9 ps (FF); windowed crosstalk setup +15.0 ps SS hold +5.2 ps FF
+top-route-11,garfish_bpi,cts,5.5,0,9.7,,,102398,76,,clock_trunk and clock_spacing (double spacing) on every clock net; tile of run 2026-12-24_tile_route_si; output hold 12 ps early in repair
+top-route-11,garfish_bpi,route,38.6,0,10.1,2179,,102814,76,,global routes after repair
+top-route-11,garfish_bpi,final,104.5,0,10.3,,0,102989,76,54844,repair on extracted routes (1322 hold buffers); ECO 2 rounds; SIGNOFF PASS except record (1.0 figures) and levels: setup 114.4 ps hold 10.6 ps (FF); mean clock arrival 431.8 ps SS; windowed crosstalk setup +13.4 ps SS hold +4.6 ps FF

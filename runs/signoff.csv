@@ -4,34 +4,34 @@ bpi_tile,bench_latency_cycles,144
 bpi_tile,bench_steady_end_ns,4207.3
 bpi_tile,bench_steady_start_ns,1074.2
 bpi_tile,bench_tiles,16
-bpi_tile,cell_area_um2,3470.38
+bpi_tile,cell_area_um2,3527.35
 bpi_tile,core_area_um2,5363.11
 bpi_tile,die_area_um2,5714.19
 bpi_tile,excepted_endpoints,0
 bpi_tile,exceptions,2
-bpi_tile,hold_slack_ns,0.008511
+bpi_tile,hold_slack_ns,0.007892
 bpi_tile,period_ns,1.111
-bpi_tile,power_mw,3.37355
-bpi_tile,setup_slack_ns,0.052467
+bpi_tile,power_mw,3.43779
+bpi_tile,setup_slack_ns,0.113548
 bpi_tile,synth_cells,21227
 bpi_tile,timed_endpoints,13661
-bpi_tile,wire_length_um,248810
+bpi_tile,wire_length_um,254692
 garfish_bpi,bench_cycles_per_job,8.81
 garfish_bpi,bench_latency_cycles,144
 garfish_bpi,bench_steady_end_ns,4207.3
 garfish_bpi,bench_steady_start_ns,1074.2
 garfish_bpi,bench_tiles,16
-garfish_bpi,cell_area_um2,6751.82
+garfish_bpi,cell_area_um2,6835.86
 garfish_bpi,core_area_um2,134930
 garfish_bpi,die_area_um2,134930
 garfish_bpi,excepted_endpoints,216
 garfish_bpi,exceptions,14
-garfish_bpi,hold_slack_ns,0.011528
+garfish_bpi,hold_slack_ns,0.010621
 garfish_bpi,max_delays_ns,1.111
 garfish_bpi,period_ns,1.111
-garfish_bpi,power_mw,83.2253
-garfish_bpi,setup_slack_ns,0.038125
-garfish_bpi,synth_cells,11201
+garfish_bpi,power_mw,84.0678
+garfish_bpi,setup_slack_ns,0.114367
+garfish_bpi,synth_cells,11204
 garfish_bpi,tile_job_interval_cycles,140.96
 garfish_bpi,timed_endpoints,40046
-garfish_bpi,wire_length_um,1.28487e+06
+garfish_bpi,wire_length_um,1.21647e+06
