@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second review of the plan added the
 cases R-1 to R-5, a read of the signed-off layouts as an integrator
 would read them added C-1 to C-11, and a read of release 1.0 for signal
-integrity added C-12 to C-19. Each row gives the failing case, the fix and the test or
+integrity added C-12 to C-20. Each row gives the failing case, the fix and the test or
 run that covers it. Bench runs are named by their plusargs
 (``test=workload`` and so on, see the test plan).
 
@@ -339,3 +339,14 @@ run that covers it. Bench runs are named by their plusargs
        and in each release record.
      - ``runs/2026-12-24_release_1_1.rst`` (make signoff with the release
        flags and make handoff from a clean checkout of the commit).
+   * - C-20
+     - The top's pins were placed from the netlist at each build, so the
+       first 1.1 layout (run ``top-route-11``), whose synthesis read the
+       tile's new views, moved 552 of the 598 signal pins of 1.0's
+       abstract, by up to 86.6 um.
+     - high
+     - Every signal pin is placed from ``flow/garfish_bpi/pins.csv``,
+       written from release 1.0's routed top by ``scripts/pin_freeze.py``.
+     - ``make check-floorplan`` (placed top) and ``make pin-check``
+       (routed top, in the hand-off checks); the check fails on
+       ``top-route-11``.

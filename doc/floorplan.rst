@@ -131,6 +131,19 @@ their outputs are placed at the ends of the row rather than brought back
 to the centre. Pins on the north and south edges are on M5, those on the
 west edge on M4.
 
+The table gives the regions in which the first layouts placed the pins.
+Since release 1.0 handed off the top's abstract, every signal pin stays
+where that abstract has it: ``flow/garfish_bpi/pins.csv``, written by
+``scripts/pin_freeze.py`` from the routed top of release 1.0 (run
+``top-route-10``), gives each of the 598 pins its layer and shape, and the
+floorplan places each pin from it. Without the file the placer chose the
+places inside the regions from the netlist, so that a new tile view,
+through the top's synthesis, moved 552 pins by up to 86.6 um (median
+4.2 um) in run ``top-route-11``. ``make check-floorplan`` (on the placed
+top) and ``make pin-check`` (on the routed top, part of the hand-off
+checks) fail unless every pin has its frozen layer and shape; on the
+routed top of ``top-route-11`` the check fails on those 552 pins.
+
 Rows, keep-outs and taps
 ------------------------
 

@@ -44,51 +44,52 @@ west edge.
 =================  ======  =====  =====  =====  ==================
 Pins               Dir     Edge   Layer  Count  Span (um)
 =================  ======  =====  =====  =====  ==================
-core_rst_n         input   north  M5     1      480.876
-res_valid          output  north  M5     1      482.796
-job_valid          input   north  M5     1      482.892
-job_ready          output  north  M5     1      482.988
-res_v[31:0]        output  north  M5     32     483.084 to 567.660
-res_u[31:0]        output  north  M5     32     483.948 to 566.892
-res_tag[7:0]       output  north  M5     8      484.812 to 566.412
-res_ready          input   north  M5     1      484.908
-res_t[31:0]        output  north  M5     32     485.004 to 566.220
-job_tag[7:0]       input   north  M5     8      485.676 to 534.924
-job_ray[223:0]     input   north  M5     224    485.772 to 565.452
-res_hit            output  north  M5     1      491.532
-job_slot[7:0]      input   north  M5     8      495.660 to 496.716
+res_valid          output  north  M5     1      482.028
+res_v[31:0]        output  north  M5     32     482.124 to 568.332
+res_u[31:0]        output  north  M5     32     482.892 to 567.180
+res_tag[7:0]       output  north  M5     8      484.428 to 566.700
+res_t[31:0]        output  north  M5     32     484.620 to 566.508
+core_rst_n         input   north  M5     1      484.812
+res_hit            output  north  M5     1      486.156
+res_ready          input   north  M5     1      486.348
+job_valid          input   north  M5     1      486.636
+job_ready          output  north  M5     1      486.732
+job_ray[223:0]     input   north  M5     224    486.828 to 566.316
+job_tag[7:0]       input   north  M5     8      490.668 to 535.692
+job_slot[7:0]      input   north  M5     8      496.716 to 497.676
 core_clk           input   north  M5     1      519.468
 scan_in[10]        input   south  M5     1      0.780
 scan_out[3:0, 10]  output  south  M5     5      61.260 to 61.644
 scan_in[3:0, 9:8]  input   south  M5     6      481.068 to 481.740
 scan_out[9:8]      output  south  M5     2      481.452 to 481.548
-test_mode          input   south  M5     1      494.316
-fill_ready         output  south  M5     1      495.852
+test_mode          input   south  M5     1      493.164
+scan_en            input   south  M5     1      495.852
 fill_valid         input   south  M5     1      495.948
-scan_en            input   south  M5     1      496.140
-fill_slot[7:0]     input   south  M5     8      496.236 to 496.908
-fill_beat[1:0]     input   south  M5     2      497.292 to 497.388
-fill_data[127:0]   input   south  M5     128    497.868 to 536.652
+fill_ready         output  south  M5     1      496.044
+fill_slot[7:0]     input   south  M5     8      496.140 to 496.812
+fill_beat[1:0]     input   south  M5     2      496.908 to 497.292
+fill_data[127:0]   input   south  M5     128    497.868 to 537.132
 scan_in[7:4]       input   south  M5     4      569.772 to 570.060
 scan_out[7:4]      output  south  M5     4      989.196 to 989.484
 apb_pwdata[31:25]  input   west   M4     7      0.780 to 1.356
-apb_prdata[31:0]   output  west   M4     32     38.316 to 53.868
-pclk               input   west   M4     1      51.468
-apb_pwdata[15:0]   input   west   M4     16     52.428 to 54.924
-apb_pwrite         input   west   M4     1      55.788
-apb_paddr[11:0]    input   west   M4     12     55.884 to 58.284
-apb_psel           input   west   M4     1      56.748
-apb_penable        input   west   M4     1      56.844
-apb_pready         output  west   M4     1      56.940
-apb_pslverr        output  west   M4     1      57.132
-presetn            input   west   M4     1      57.900
+apb_prdata[31:0]   output  west   M4     32     43.692 to 59.052
+pclk               input   west   M4     1      57.228
+apb_pwdata[15:0]   input   west   M4     16     57.804 to 60.588
+apb_pwrite         input   west   M4     1      61.260
+apb_paddr[11:0]    input   west   M4     12     61.356 to 63.756
+apb_pready         output  west   M4     1      62.220
+apb_penable        input   west   M4     1      62.412
+apb_psel           input   west   M4     1      62.508
+apb_pslverr        output  west   M4     1      62.604
+presetn            input   west   M4     1      63.372
 apb_pwdata[24:16]  input   west   M4     9      127.404 to 129.036
 =================  ======  =====  =====  =====  ==================
 
 ``make pin-map`` writes this table from the LEF of each level into
 ``build/integration`` (``scripts/pin_map.py``), and fails if a pin of the
 final DEF differs from the LEF in name, layer or shape. The table above is
-its output on run ``top-route-7``. The meaning and timing of each port are
+its output on run ``top-route-10`` of release 1.0, whose pins stay frozen
+in later layouts (top floorplan, section Pins). The meaning and timing of each port are
 in the interface description (section Ports).
 
 The job and result buses are spread over the north edge of the centre
@@ -197,7 +198,7 @@ and runs as a balanced trunk east and west along the row. The tree taps
 each tile's clock pin earlier than the top's registers by the insertion
 delay that the tile's timing model gives, so that the spine registers and
 the tiles' registers see nearly the same edge. ``pclk`` enters on the west
-edge (y = 51.468 um, M4) and drives a tree of five buffers in the APB strip
+edge (y = 57.228 um, M4) and drives a tree of five buffers in the APB strip
 (run ``top-route-7``). The two clocks are asynchronous, and each crossing
 between them passes a two-flop synchronizer whose delay the constraints
 bound to one core period.
@@ -320,26 +321,25 @@ the Liberty would count from the clock pin and so hold that delay, where a
 take it out. The core should therefore bound each reset to the pin and
 leave the block the following part of the 1111 ps, which is the arrival at
 the first synchronizer stage plus its setup time, with the constraints'
-derates:
+derates (run ``top-route-11``, ``make model-check``):
 
 ==========  =======  =======
 Reset       SS (ps)  FF (ps)
 ==========  =======  =======
-core_rst_n  40.2     19.9
-presetn     43.4     24.8
+core_rst_n  40.2     20.0
+presetn     52.0     31.1
 ==========  =======  =======
 
 Each input pin carries the whole capacitance of its wire to the first
-buffer. The median input wire holds 4.6 fF, but some ``job_ray`` and
-``job_slot`` pins have their first buffer up to 60 um away, on up to
-24.6 fF. A driving cell sees less than that through the wire's resistance,
-so with the constraints' BUFx4 driver the data of these pins reaches the
-registers up to 11.5 ps sooner at SS (7.1 ps at FF) than the model says.
-The model is pessimistic there for setup and optimistic for hold, by up to
-10.3 ps at SS and 6.4 ps at FF on ``job_ray`` and 5.0 ps at SS on
-``apb_pwdata``, so the core should keep that much hold margin at these
+buffer, which a driving cell sees only through the wire's resistance, so
+with the constraints' BUFx4 driver the data of some pins reaches the
+registers sooner than the model says. The model is pessimistic there for
+setup and optimistic for hold, in run ``top-route-11`` by up to 8.2 ps of
+setup and 7.2 ps of hold at SS on ``apb_pwdata``, 5.4 ps of hold on
+``res_ready`` and 5.3 ps of setup on ``job_ray`` (5.2 ps at FF on
+``apb_pwdata``), so the core should keep that much hold margin at these
 pins. With an ideal ramp at the pins the models match the routed block
-within 0.8 ps.
+within 1.0 ps (``make model-check``).
 
 Resets
 ------
@@ -402,12 +402,12 @@ Chain    Clock      Flops                                           Length  Inve
 1, 3     core_clk   tile chains 1 and 3 of the west tiles           5,328   no
 4, 6     core_clk   tile chains 0 and 2 of the east tiles           5,320   no
 5, 7     core_clk   tile chains 1 and 3 of the east tiles           5,328   no
-8        core_clk   top's flops west of the die's middle            2,276   no
-9        core_clk   top's flops east of the die's middle            2,345   yes
+8        core_clk   top's flops west of the die's middle            2,213   yes
+9        core_clk   top's flops east of the die's middle            2,408   no
 10       pclk       APB strip                                       90      no
 =======  =========  ==============================================  ======  =========
 
-The lengths are those of the chain lists of run ``top-route-7`` and its tile
+The lengths are those of the chain lists of run ``top-route-11`` and its tile
 (665 and 666 flops a tile chain), as ``make signoff`` shifted them. The
 scan flop (SDFH) has only an inverted output, so every link inverts, and a
 chain of odd length returns its input inverted.

@@ -22,3 +22,4 @@ early-top: place-top tile-views
 
 check-floorplan: place-tile place-top
 	python3 scripts/check_floorplan.py --build $(BUILD)
+	python3 scripts/pin_freeze.py --check flow/garfish_bpi/pins.csv --def $(TOP_BUILD)/3_place.def

@@ -3,7 +3,7 @@
 TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC = constraints/garfish_bpi.sdc
 TOP_SHIFT_SDC = constraints/garfish_bpi_shift.sdc
-TOP_FLOW = $(wildcard flow/garfish_bpi/*.tcl flow/garfish_bpi/*.sh flow/common/*.tcl flow/common/*.sh)
+TOP_FLOW = $(wildcard flow/garfish_bpi/*.tcl flow/garfish_bpi/*.sh flow/garfish_bpi/*.csv flow/common/*.tcl flow/common/*.sh)
 TOP_SETTINGS = flow/common/settings.sh flow/garfish_bpi/settings.sh
 
 export RAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -9,11 +9,16 @@ HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null 
 TILE_RUN ?= $(shell awk -F, '$$2 == "$(TILE)" && $$3 == "final" {run = $$1} END {print run}' runs/runs.csv)
 TOP_RUN ?= $(shell awk -F, '$$2 == "$(TOP)" && $$3 == "final" {run = $$1} END {print run}' runs/runs.csv)
 
-.PHONY: extract-tile extract-top standalone-sdc sdc-check model-check edge-check scan-lists handoff handoff-checks
+.PHONY: extract-tile extract-top standalone-sdc sdc-check model-check edge-check scan-lists handoff handoff-checks pin-check
 
 # The hand-off views against sign-off and the layout, for make signoff
 handoff-checks:
-	$(MAKE) --no-print-directory -j 3 sdc-check model-check edge-check
+	$(MAKE) --no-print-directory -j 3 sdc-check model-check edge-check pin-check
+
+# The top's pins where the released abstract has them (flow/garfish_bpi/pins.csv)
+TOP_PINS = flow/garfish_bpi/pins.csv
+pin-check:
+	python3 scripts/pin_freeze.py --check $(TOP_PINS) --def $(TOP_BUILD)/6_final.def
 
 # Sign-off timing libraries
 # The kit's clock gates carry a condition on their falling arc that keeps

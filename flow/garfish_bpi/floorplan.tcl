@@ -241,13 +241,60 @@ set south_ports [lmap name [ports_like {fill_* scan_* test_mode}] {
   expr {$name in $west_scan || $name in $east_scan ? [continue] : $name}
 }]
 set corner_reach [expr {$apb_strip + $tile_width}]
-place_pin -pin_name core_clk -layer M5 -location [list [um $middle] [um $height]] -force_to_die_boundary
-set_io_pin_constraint -region top:[join $centre_span -] -pin_names [ports_like {job_* res_* core_rst_n}]
-set_io_pin_constraint -region bottom:[join $centre_span -] -pin_names $south_ports
-set_io_pin_constraint -region bottom:0-[um $corner_reach] -pin_names $west_scan
-set_io_pin_constraint -region bottom:[um [expr {$width - $corner_reach}]]-[um $width] -pin_names $east_scan
-set_io_pin_constraint -region left:* -pin_names [ports_like {apb_* pclk presetn}]
-place_pins -hor_layers $env(PIN_LAYER_HORIZONTAL) -ver_layers $env(PIN_LAYER_VERTICAL)
+
+# Once a release has handed off the abstract, its pins stay where they
+# are: PIN_PLACEMENT lists each signal pin's layer and shape in microns
+# (written by scripts/pin_freeze.py from the released layout). Without
+# it the pins are placed in the regions above.
+proc place_frozen_pins {path} {
+  set placed 0
+  set header 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {!$header} {
+      if {$line ne "name,layer,x1,y1,x2,y2"} {
+        error "pin placement $path: unexpected header '$line'"
+      }
+      set header 1
+      continue
+    }
+    set fields [split $line ","]
+    if {[llength $fields] != 6} {
+      error "pin placement $path: cannot parse '$line'"
+    }
+    lassign $fields name layer x1 y1 x2 y2
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "pin placement $path: the netlist has no port $name"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
+  }
+  close $file
+  set ports [llength [get_ports *]]
+  set supplies [llength [get_ports -quiet {VDD VSS}]]
+  if {$placed != $ports - $supplies} {
+    error "pin placement $path: $placed pins placed, the netlist has [expr {$ports - $supplies}] signal ports"
+  }
+  puts "pins placed from $path: $placed"
+}
+
+if {[info exists env(PIN_PLACEMENT)] && $env(PIN_PLACEMENT) ne ""} {
+  place_frozen_pins $env(PIN_PLACEMENT)
+} else {
+  place_pin -pin_name core_clk -layer M5 -location [list [um $middle] [um $height]] -force_to_die_boundary
+  set_io_pin_constraint -region top:[join $centre_span -] -pin_names [ports_like {job_* res_* core_rst_n}]
+  set_io_pin_constraint -region bottom:[join $centre_span -] -pin_names $south_ports
+  set_io_pin_constraint -region bottom:0-[um $corner_reach] -pin_names $west_scan
+  set_io_pin_constraint -region bottom:[um [expr {$width - $corner_reach}]]-[um $width] -pin_names $east_scan
+  set_io_pin_constraint -region left:* -pin_names [ports_like {apb_* pclk presetn}]
+  place_pins -hor_layers $env(PIN_LAYER_HORIZONTAL) -ver_layers $env(PIN_LAYER_VERTICAL)
+}
 
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 

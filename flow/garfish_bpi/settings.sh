@@ -16,6 +16,8 @@ RAM_GAP=1.08
 TAP_PITCH=25
 PIN_LAYER_HORIZONTAL=M4
 PIN_LAYER_VERTICAL=M5
+# every signal pin as release 1.0 handed it off
+PIN_PLACEMENT=flow/garfish_bpi/pins.csv
 
 # scan: chains 0 to 7 through the tiles, 8 and 9 for core_clk, 10 for pclk
 SCAN_SKIP='u_core_reset.u_sync.* u_apb_reset.u_sync.*'
