@@ -40,3 +40,6 @@ release-1.0,garfish_bpi,signoff,38.1,0,11.5,,0,6752,76,50352,make signoff --rele
 top-route-11,garfish_bpi,cts,5.5,0,9.7,,,102398,76,,clock_trunk and clock_spacing (double spacing) on every clock net; tile of run 2026-12-24_tile_route_si; output hold 12 ps early in repair
 top-route-11,garfish_bpi,route,38.6,0,10.1,2179,,102814,76,,global routes after repair
 top-route-11,garfish_bpi,final,104.5,0,10.3,,0,102989,76,54844,repair on extracted routes (1322 hold buffers); ECO 2 rounds; SIGNOFF PASS except record (1.0 figures) and levels: setup 114.4 ps hold 10.6 ps (FF); mean clock arrival 431.8 ps SS; windowed crosstalk setup +13.4 ps SS hold +4.6 ps FF
+top-route-12,garfish_bpi,cts,-30.9,-30.9,-16.4,,,102590,76,,every signal pin placed from flow/garfish_bpi/pins.csv (release 1.0's pins); otherwise as top-route-11; repaired on global routes
+top-route-12,garfish_bpi,route,-15.2,-22.7,10.2,1475,,103218,76,,global routes after repair; repair on extracted routes then added 1094 hold buffers in 2 kept rounds
+top-route-12,garfish_bpi,final,54.3,0,10.5,,0,103292,77,57593,ECO 2 rounds (48 threshold twins; windowed setup 13.1 ps SS); SIGNOFF PASS but for record and levels (figures of top-route-11 and the tile's old report): setup 46.9 ps hold 10.3 ps (FF); mean clock arrival 446.3 ps SS; windowed crosstalk setup +11.3 ps SS hold +5.4 ps FF; pins as release 1.0

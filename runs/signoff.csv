@@ -21,17 +21,17 @@ garfish_bpi,bench_latency_cycles,144
 garfish_bpi,bench_steady_end_ns,4207.3
 garfish_bpi,bench_steady_start_ns,1074.2
 garfish_bpi,bench_tiles,16
-garfish_bpi,cell_area_um2,6835.86
+garfish_bpi,cell_area_um2,7138.94
 garfish_bpi,core_area_um2,134930
 garfish_bpi,die_area_um2,134930
 garfish_bpi,excepted_endpoints,216
 garfish_bpi,exceptions,14
-garfish_bpi,hold_slack_ns,0.010621
+garfish_bpi,hold_slack_ns,0.010274
 garfish_bpi,max_delays_ns,1.111
 garfish_bpi,period_ns,1.111
-garfish_bpi,power_mw,84.0678
-garfish_bpi,setup_slack_ns,0.114367
+garfish_bpi,power_mw,84.3426
+garfish_bpi,setup_slack_ns,0.046855
 garfish_bpi,synth_cells,11204
 garfish_bpi,tile_job_interval_cycles,140.96
 garfish_bpi,timed_endpoints,40046
-garfish_bpi,wire_length_um,1.21647e+06
+garfish_bpi,wire_length_um,1.18442e+06
