@@ -285,7 +285,7 @@ run that covers it. Bench runs are named by their plusargs
        switching neighbours, and the ECO stages check and repair that
        reading. Double spacing on the buses would take 95% of M6 at the
        densest cut, so they keep default spacing.
-     - ``make crosstalk`` (top +13.4 ps at SS, +4.6 ps hold at FF).
+     - ``make crosstalk`` (top +11.3 ps at SS, +5.4 ps hold at FF).
    * - C-14
      - The tile had no crosstalk estimate; on the 1.0 layout its windowed
        setup at SS was -94.6 ps on 243 ends, led by the divide unit's
@@ -326,8 +326,8 @@ run that covers it. Bench runs are named by their plusargs
      - low
      - The final DEF's cells are counted by kind (logic, registers,
        repeaters, hold buffers, clock cells) at both levels before and
-       after: the top has 54,844 (4,376 more hold buffers from the
-       windowed hold repair, 86 fewer clock cells). Both levels pass
+       after: the top has 57,593 (6,874 more hold buffers from the
+       windowed hold repair, 80 more clock cells). Both levels pass
        sign-off again with the ECO stage in the build.
      - ``scripts/cell_kinds.py``; both sign-off runs;
        ``runs/2026-12-24_signal_integrity.rst``.

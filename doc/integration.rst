@@ -8,7 +8,7 @@ across its west edge. The block is fed from bumps over its M9 straps.
 Inside it sit sixteen copies of the hardened tile ``bpi_tile``, six SRAMs
 and the logic of the top, and the core sees none of them apart from the
 views. Each figure below names the run that made it. Release 1.1 hands
-off the layout of run ``top-route-11``, built on the tile of run
+off the layout of run ``top-route-12``, built on the tile of run
 ``2026-12-24_tile_route_si``; figures that name an earlier run were not
 measured again on it.
 
@@ -157,7 +157,7 @@ feeds them. Whatever drops ahead of the bumps is outside these figures.
 Level      Share  VDD                     VSS                     Run
 =========  =====  ======================  ======================  ============================
 Tile       1.0%   0.19% (1.32 mV)         0.21% (1.48 mV)         ``2026-12-24_tile_route_si``
-Top grid   2.0%   0.96% (6.71 mV)         0.80% (5.59 mV)         ``top-route-11``
+Top grid   2.0%   0.96% (6.69 mV)         0.80% (5.58 mV)         ``top-route-12``
 Sum        3%     1.15%                   1.01%
 =========  =====  ======================  ======================  ============================
 
@@ -172,8 +172,8 @@ Part                           Power (mW)  Source
 16 tiles                       55.00       3.438 mW each, tile sign-off run
                                            (``2026-12-24_tile_route_si``)
 6 SRAMs                        24.33       4.06 mW each, see below
-Top's cells                    4.74        top sign-off (``top-route-11``)
-Block                          84.07       top sign-off (``top-route-11``)
+Top's cells                    5.01        top sign-off (``top-route-12``)
+Block                          84.34       top sign-off (``top-route-12``)
 =============================  ==========  ==================================
 
 Each SRAM is counted with the specification's 1.5 mW and with the 2.56 mW
@@ -220,25 +220,25 @@ of both levels.
 ==========================================  ================  ================  ============================
 Figure (ps)                                 SS                FF                Run
 ==========================================  ================  ================  ============================
-core_clk, mean at the registers             431.8             291.5             ``top-route-11``, sign-off
-core_clk, port registers' largest distance  27.2              39.4              ``top-route-11``, sign-off
+core_clk, mean at the registers             446.3             299.0             ``top-route-12``, sign-off
+core_clk, port registers' largest distance  29.1              43.5              ``top-route-12``, sign-off
 from that mean (limit 55.55)
-core_clk, top's registers                   395.0 to 465.5    249.1 to 325.1    ``top-route-11``
-core_clk, tiles' registers                  373.6 to 474.7    233.8 to 326.0    ``top-route-11``
-core_clk, SRAM clock pins                   464.2 to 488.9    283.7 to 294.1    ``top-route-11``
-core_clk, tiles' clock pins                 238.7 to 275.8    152.6 to 201.5    ``top-route-11``
+core_clk, top's registers                   399.3 to 493.7    260.2 to 343.2    ``top-route-12``
+core_clk, tiles' registers                  373.0 to 489.0    245.1 to 339.6    ``top-route-12``
+core_clk, SRAM clock pins                   359.7 to 497.8    218.4 to 300.6    ``top-route-12``
+core_clk, tiles' clock pins                 238.0 to 284.5    164.2 to 210.1    ``top-route-12``
 Tile insertion delay, mean                  178.1             106.3             ``2026-12-24_tile_route_si``,
                                                                                 sign-off
-pclk, mean (flat session)                   66.2              40.9              ``top-route-11``
-pclk, APB registers                         64.1 to 68.2      39.6 to 42.1      ``top-route-11``
+pclk, mean (flat session)                   56.9              36.1              ``top-route-12``
+pclk, APB registers                         54.6 to 59.6      34.5 to 38.3      ``top-route-12``
 ==========================================  ================  ================  ============================
 
 Arrivals are of the rising edge and count from the block's clock pin
 (the tile's pin for its insertion delay). The ranges run from the earliest
 to the latest arrival, without the constraints' 5% derates, in a session
 that links the top with each tile's routed netlist and parasitics. The
-tiles' registers lie about 5 ps earlier on average than the top's (421.7
-against 426.4 ps at SS), which the block's timing includes. A core path into or out of the block meets
+tiles' registers lie about 12 ps earlier on average than the top's (424.7
+against 436.9 ps at SS), which the block's timing includes. A core path into or out of the block meets
 only its port registers.
 
 Port budgets
@@ -270,12 +270,12 @@ requirement. In mode ``shift`` both clocks run at 10 ns and each port has
 4000 ps each way. Clock uncertainty is 33 ps for setup and 8 ps for hold.
 
 As an example, take ``job_valid`` at SS. The job queue's registers see the
-core_clk edge about 432 ps after it reaches the pin. If the traversal unit
+core_clk edge about 446 ps after it reaches the pin. If the traversal unit
 clocks its output register at that moment, it may spend up to 500 ps
 from that edge to the pin, and the block keeps the rest of the 1111 ps
 period. The block's worst setup path in sign-off starts at this pin and
-ends at the job queue's count register, with 114.4 ps of slack (run
-``top-route-11``). The plain way to meet the budgets is the one that the top
+ends at the job queue's ready flop, with 46.9 ps of slack (run
+``top-route-12``). The plain way to meet the budgets is the one that the top
 uses for its tiles: the core taps the block's ``core_clk`` pin earlier than
 the core's registers on these buses by the block's insertion delay.
 
@@ -321,25 +321,25 @@ the Liberty would count from the clock pin and so hold that delay, where a
 take it out. The core should therefore bound each reset to the pin and
 leave the block the following part of the 1111 ps, which is the arrival at
 the first synchronizer stage plus its setup time, with the constraints'
-derates (run ``top-route-11``, ``make model-check``):
+derates (run ``top-route-12``, ``make model-check``):
 
 ==========  =======  =======
 Reset       SS (ps)  FF (ps)
 ==========  =======  =======
-core_rst_n  40.2     20.0
-presetn     52.0     31.1
+core_rst_n  53.4     26.8
+presetn     31.0     15.2
 ==========  =======  =======
 
 Each input pin carries the whole capacitance of its wire to the first
 buffer, which a driving cell sees only through the wire's resistance, so
 with the constraints' BUFx4 driver the data of some pins reaches the
-registers sooner than the model says. The model is pessimistic there for
-setup and optimistic for hold, in run ``top-route-11`` by up to 8.2 ps of
-setup and 7.2 ps of hold at SS on ``apb_pwdata``, 5.4 ps of hold on
-``res_ready`` and 5.3 ps of setup on ``job_ray`` (5.2 ps at FF on
-``apb_pwdata``), so the core should keep that much hold margin at these
-pins. With an ideal ramp at the pins the models match the routed block
-within 1.0 ps (``make model-check``).
+registers sooner than the model says: the model is pessimistic there for
+setup and optimistic for hold. In run ``top-route-12`` this difference
+stays within 5 ps (or 2%) at every input at SS and FF (``make
+model-check`` lists the pins beyond that and found none; in
+``top-route-11`` it reached 7.2 ps of hold at SS on ``apb_pwdata``), so
+the core should keep 5 ps of hold margin at the block's inputs. With an
+ideal ramp at the pins the models match the routed block within 1.0 ps.
 
 Resets
 ------
@@ -402,12 +402,12 @@ Chain    Clock      Flops                                           Length  Inve
 1, 3     core_clk   tile chains 1 and 3 of the west tiles           5,328   no
 4, 6     core_clk   tile chains 0 and 2 of the east tiles           5,320   no
 5, 7     core_clk   tile chains 1 and 3 of the east tiles           5,328   no
-8        core_clk   top's flops west of the die's middle            2,213   yes
-9        core_clk   top's flops east of the die's middle            2,408   no
+8        core_clk   top's flops west of the die's middle            2,248   no
+9        core_clk   top's flops east of the die's middle            2,373   yes
 10       pclk       APB strip                                       90      no
 =======  =========  ==============================================  ======  =========
 
-The lengths are those of the chain lists of run ``top-route-11`` and its tile
+The lengths are those of the chain lists of run ``top-route-12`` and its tile
 (665 and 666 flops a tile chain), as ``make signoff`` shifted them. The
 scan flop (SDFH) has only an inverted output, so every link inverts, and a
 chain of odd length returns its input inverted.
@@ -490,9 +490,9 @@ These parts of the block are not checked, or rest on estimates:
   modes at SS, TT and FF with the neighbours that switch within a net's
   timing window, and fails unless setup holds at SS and hold at TT and FF.
   On the hand-off layouts that reading gives setup +15.0 ps (tile) and
-  +13.4 ps (top) at SS, and hold +5.2 ps and +4.6 ps at FF. With the
+  +11.3 ps (top) at SS, and hold +5.2 ps and +5.4 ps at FF. With the
   tool's further sign-off factors, which rest on no wire, hold at FF reads
-  -4.6 ps and -16.3 ps. Noise on quiet nets (glitches on resets, enables
+  -4.6 ps and -1.5 ps. Noise on quiet nets (glitches on resets, enables
   and clock pins), coupling onto the clock trees, which the tool does not
   give, and coupling between the top's wires and the tiles' wires under
   them are not analysed. For the last, the extraction rules give at most

@@ -6,7 +6,8 @@ counts coupling capacitance as capacitance to ground and no check of it
 analyses crosstalk. Our own estimate on the 1.0 layouts showed the gap.
 This record covers the estimate's extension to both levels, the clock
 routing rules, the repairs that close the windowed reading, and the runs
-``2026-12-24_tile_route_si`` and ``top-route-11`` that carry them.
+``2026-12-24_tile_route_si``, ``top-route-11`` and ``top-route-12`` that
+carry them.
 
 The estimate
 ------------
@@ -141,50 +142,64 @@ Attempts at the windowed bounds
 Results
 -------
 
-Crosstalk estimate, windowed and upper readings (worst slack in ps, every
-path of the level), 1.0 layouts against ``2026-12-24_tile_route_si`` and
-``top-route-11``:
+The first top of this work, run ``top-route-11``, met every bound, but
+its pins were no longer those of release 1.0: the floorplan placed them
+from the netlist, and the top's synthesis had read the tile's new views.
+552 of the 598 signal pins had moved, by up to 86.6 um. The floorplan now
+places every pin from ``flow/garfish_bpi/pins.csv``, written from 1.0's
+routed top (top floorplan, section Pins), and run ``top-route-12`` is the
+same flow with 1.0's pins. It is the layout of release 1.1.
 
-=======  =====================  ===========  ===========
-Level    Reading                1.0          1.1
-=======  =====================  ===========  ===========
-tile     func setup SS          -94.58       +15.00
-tile     shift setup SS         +8803.52     +8907.10
-tile     hold TT (both modes)   +7.08        +10.34
-tile     hold FF (both modes)   +1.20        +5.19
-tile     upper setup SS         -87.39       +11.00
-tile     upper hold FF          -4.22        -4.62
-top      func setup SS          -36.41       +13.37
-top      shift setup SS         +109.21      +134.96
-top      hold TT (both modes)   +8.81        +9.28
-top      hold FF (both modes)   +0.71        +4.59
-top      upper setup SS         -86.90       -59.62
-top      upper hold FF          -14.60       -16.31
-=======  =====================  ===========  ===========
+Crosstalk estimate, windowed and upper readings (worst slack in ps, every
+path of the level), on the 1.0 layouts, on ``top-route-11`` and on
+``2026-12-24_tile_route_si`` with ``top-route-12``:
+
+=======  =====================  ===========  ==============  ===========
+Level    Reading                1.0          top-route-11    1.1
+=======  =====================  ===========  ==============  ===========
+tile     func setup SS          -94.58                       +15.00
+tile     shift setup SS         +8803.52                     +8907.10
+tile     hold TT (both modes)   +7.08                        +10.34
+tile     hold FF (both modes)   +1.20                        +5.19
+tile     upper setup SS         -87.39                       +11.00
+tile     upper hold FF          -4.22                        -4.62
+top      func setup SS          -36.41       +13.37          +11.30
+top      shift setup SS         +109.21      +134.96         +14.00
+top      hold TT (both modes)   +8.81        +9.28           +9.43
+top      hold FF (both modes)   +0.71        +4.59           +5.37
+top      upper setup SS         -86.90       -59.62          -37.65
+top      upper hold FF          -14.60       -16.31          -1.46
+=======  =====================  ===========  ==============  ===========
 
 Every windowed bound is met at both levels in both modes. The aim of hold
-at FF under the upper reading is not: -4.62 ps in the tile and -16.31 ps
+at FF under the upper reading is not: -4.62 ps in the tile and -1.46 ps
 at the top, on paths that the windowed reading passes, so the difference
-is the tool's fitted factors, which rest on no wire.
+is the tool's fitted factors, which rest on no wire. The shift-mode
+setup of the top fell to +14.0 ps because its worst path is the APB
+crossing below, whose bound of one core period the constraints set in
+both modes.
 
 The repair on extracted routes, the router's own command with
 switching neighbours counted, runs after the clock nets have their rules.
-Its cost, from the routing logs of the two runs: in the tile, two kept
-rounds added 7 repeaters and 205 hold buffers and resized about 80 cells;
-at the top, four kept rounds added 1,322 hold buffers and resized about
-200 cells. The global routes held in memory overflowed their gcell edges
-by 12,250 to 12,572 tracks in the tile (whose global routing counts
-against the 25% of tracks held back) and by 1,433 falling to 378 at the
-top, and detailed routing ended each round at 0 violations. The
-crosstalk repair that was turned off after run ``top-route-2`` had added
-over 12,000 buffers on global routes.
+Its cost, from the routing logs: in the tile, two kept rounds added 7
+repeaters and 205 hold buffers and resized about 80 cells; at the top of
+``top-route-12``, two kept rounds added 1,094 hold buffers and resized
+about 250 cells (``top-route-11``: four rounds, 1,322 hold buffers). The
+global routes held in memory overflowed their gcell edges by 12,250 to
+12,572 tracks in the tile (whose global routing counts against the 25%
+of tracks held back) and by 1,247 falling to 1,228 at the top, and
+detailed routing ended each round at 0 violations. The crosstalk repair
+that was turned off after run ``top-route-2`` had added over 12,000
+buffers on global routes.
 
 The coupling itself is not smaller. The top's largest path change at SS
-is +301.9 ps (1.0: +299.4), on the APB crossing into
-``u_control_sync.stage1[13]``, which keeps +224.8 ps of windowed slack
-against its one-period bound, and a spine stage still changes by up to
-+97.8 ps. The repairs gave the victims the drive and the slack to carry
-it: stronger repeaters and SLVT twins where the windowed reading missed.
+is +347.5 ps (1.0: +299.4), on the APB crossing into
+``u_control_sync.stage1[12]``, a chain of repeaters from the APB strip to
+the centre region beside the spine on M6. It is now the top's worst
+windowed path, with +11.3 ps against its one-period bound. A spine stage
+still changes by up to +72.9 ps. The repairs gave the victims the drive
+and the slack to carry it: stronger repeaters and SLVT twins where the
+windowed reading missed.
 
 Clock figures, release 1.0 sign-off against the sign-off runs of this
 record (mean register arrival, clock skew and port-register skew from the
@@ -192,57 +207,61 @@ sign-off command; tile leads from the finish step's
 ``6_tile_leads.txt``, the pin's lead on the top's registers minus the
 model's clock tree path):
 
-=============================  ==================  ==================
-Figure                         1.0                 1.1
-=============================  ==================  ==================
-Top mean arrival, SS / FF      455.9 / 313.1       431.8 / 291.5
-Top clock skew                 77.0                80.5
-Top port-register skew, SS/FF  32.6 / 46.4         27.2 / 39.4
-Tile leads minus model, SS     -8.9 to +22.4       -10.4 to +19.1
-Tile leads minus model, FF     -7.1 to +45.6       -14.6 to +29.1
-Tile mean insertion, SS/TT/FF  181.7/134.0/107.7   178.1/131.8/106.3
-Tile clock skew                59.7                51.2
-Tile port skew                 34.4                31.8
-=============================  ==================  ==================
+=============================  ==================  ==================  ==================
+Figure                         1.0                 top-route-11        1.1
+=============================  ==================  ==================  ==================
+Top mean arrival, SS / FF      455.9 / 313.1       431.8 / 291.5       446.3 / 299.0
+Top clock skew                 77.0                80.5                85.6
+Top port-register skew, SS/FF  32.6 / 46.4         27.2 / 39.4         29.1 / 43.5
+Tile leads minus model, SS     -8.9 to +22.4       -10.4 to +19.1      -13.3 to +30.0
+Tile leads minus model, FF     -7.1 to +45.6       -14.6 to +29.1      -22.8 to +22.2
+Tile mean insertion, SS/TT/FF  181.7/134.0/107.7                       178.1/131.8/106.3
+Tile clock skew                59.7                                    51.2
+Tile port skew                 34.4                                    31.8
+=============================  ==================  ==================  ==================
 
-The top's mean register arrival fell by 24.1 ps at SS and 21.6 ps at FF,
-and now meets the aim of 450 ps at SS; its skew grew by 3.5 ps. The top's
-tree has 86 fewer clock cells, and its spaced wires carry less coupling
-capacitance, which the timer counts to ground; we have not separated the
-two causes.
+The top's mean register arrival fell by 9.6 ps at SS and 14.1 ps at FF,
+and meets the aim of 450 ps at SS by 3.7 ps; its skew grew by 8.6 ps,
+within the limits of the sign-off command's clock check. We have not
+separated the effect of the clock rules from that of the other changes
+to the tree.
 
-Sign-off on these layouts, in the working build: the tile passed every
-check with setup +113.5 ps at SS, hold +7.9 ps at FF, 0.21% of static
-drop (VSS) and 3.44 mW; the top passed every layout, timing, clock,
-drop, equivalence, gate-level and mutant check with setup +114.4 ps at
-SS, hold +10.6 ps at FF, 0.96% of drop (VDD) and 84.07 mW. Both reports
-failed ``record`` only, since ``runs/signoff.csv`` still held the 1.0
-figures (and the top's ``levels``, which reads the tile's verdict); the
-file is updated with this record, and the release run (record Release
-1.1) gives the verdicts from a clean checkout. Flat timing across the
-hierarchy: setup +93.6 ps at SS (registers +100.7), hold +8.2 ps at FF
-(tile edges +46.9), shift mode passing.
+Sign-off in the working build: the tile passed every check with setup
++113.5 ps at SS, hold +7.9 ps at FF, 0.21% of static drop (VSS) and
+3.44 mW. The top of ``top-route-12`` passed every layout, timing, clock,
+drop, equivalence, gate-level and mutant check with setup +46.9 ps at SS
+(``job_valid`` to the job queue's ready flop), hold +10.3 ps at FF, 0.96%
+of drop (VDD) and 84.34 mW (``top-route-11``: +114.4 ps, +10.6 ps, 0.96%,
+84.07 mW). Both reports failed ``record``, since ``runs/signoff.csv``
+held the figures of earlier layouts, and the top's ``levels``, which
+reads the tile's verdict; the file now holds these figures, and the
+release run (record Release 1.1) gives the verdicts from a clean
+checkout. Flat timing across the hierarchy on ``top-route-12``: setup
++59.1 ps at SS (registers +100.7), hold +8.2 ps at FF (tile edges
++47.1), shift mode passing.
 
 The top's own cells by kind (``scripts/cell_kinds.py`` on the final DEF):
 
-==============  ========  ========
-Kind            1.0       1.1
-==============  ========  ========
-logic           2,968     2,979
-registers       4,715     4,715
-repeaters       29,003    29,194
-hold buffers    13,117    17,493
-clock cells     549       463
-all             50,352    54,844
-==============  ========  ========
+==============  ========  ============  ========
+Kind            1.0       top-route-11  1.1
+==============  ========  ============  ========
+logic           2,968     2,979         2,964
+registers       4,715     4,715         4,715
+repeaters       29,003    29,194        29,294
+hold buffers    13,117    17,493        19,991
+clock cells     549       463           629
+all             50,352    54,844        57,593
+==============  ========  ============  ========
 
 The tile has 25,680 cells (1.0: 25,254): 15,461 logic, 2,662 registers,
 5,104 repeaters, 2,310 hold buffers and 143 clock cells. The top's
 repeaters drive the job spine and the result buses (608 bits each way
 over about 450 um), and its hold buffers sit on the SRAMs' inputs, the
 spine into the tiles and the port paths; the estimate of 15,000 for the
-top counted neither. The top has 4,376 more hold buffers than 1.0, from
-the windowed hold repair, and 86 fewer clock cells.
+top counted neither. The top has 6,874 more hold buffers than 1.0, from
+the windowed hold repair; after the tree, ``top-route-12`` read -16.4 ps
+of hold at FF where ``top-route-11`` read +9.7 ps, and we have not traced
+that difference to its cause.
 
 Coupling between the top and the tiles
 --------------------------------------
