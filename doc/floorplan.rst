@@ -371,11 +371,11 @@ tracks, against 72% without it, and detailed routing did not close.
 A ruled wire among default wires takes three tracks, its own and one free
 on each side. The densest cut of the top crosses tile 9 (or tile 1), where
 M6 is the only horizontal layer that the top has over the tiles. There M6
-has 2,029 tracks, of which the straps leave 1,741. On ``top-route-11`` the
-830 spine and result nets and the 3 trunk nets that cross it take 839 of
-them (48%), the trunk 9. At twice the spacing the buses would take about
-1,660 tracks, 95% of the free ones, against the 75% that global routing
-may fill, so they keep default spacing. ``scripts/cut_tracks.py`` counts
+has 2,029 tracks, of which the straps leave 1,741. On ``top-route-12`` the
+834 spine and result nets, the 3 trunk nets and 1 other clock net that
+cross it take 846 of them (48.6%), the trunk 9. At twice the spacing the
+buses would take about 1,670 tracks, 96% of the free ones, against the 75%
+that global routing may fill, so they keep default spacing. ``scripts/cut_tracks.py`` counts
 these tracks from the routed DEF.
 
 Crosstalk estimate

@@ -85,7 +85,9 @@ part of the full stage, with the global route's demand at 72.3%. The
 tile's upper tree keeps double spacing on every layer.
 
 Tracks at the densest cut of the top, through the middle of tile 9, on
-the routed top of ``top-route-11`` (``scripts/cut_tracks.py``):
+the routed top of ``top-route-11`` (``scripts/cut_tracks.py``; on
+``top-route-12`` M6 has 834 signal and 4 clock nets there, 846 tracks
+taken, 48.6%):
 
 =====  ======  =======  =====  ======================  =====  =====
 Layer  Tracks  Straps   Free   Crossing nets           Taken  Share
@@ -218,10 +220,14 @@ Tile leads minus model, FF     -7.1 to +45.6       -14.6 to +29.1      -22.8 to 
 Tile mean insertion, SS/TT/FF  181.7/134.0/107.7                       178.1/131.8/106.3
 Tile clock skew                59.7                                    51.2
 Tile port skew                 34.4                                    31.8
+Top register spread, SS / FF   104.2 / 99.5                            127.8 / 118.7
+Tile register spread, SS / FF  62.4 / 36.7                             54.0 / 36.6
 =============================  ==================  ==================  ==================
 
-The top's mean register arrival fell by 9.6 ps at SS and 14.1 ps at FF,
-and meets the aim of 450 ps at SS by 3.7 ps; its skew grew by 8.6 ps,
+The register spread is the latest minus the earliest arrival at the
+level's own registers in the estimate's sessions, the same with coupling
+off and on. The top's mean register arrival fell by 9.6 ps at SS and
+14.1 ps at FF, and meets the aim of 450 ps at SS by 3.7 ps; its skew grew by 8.6 ps,
 within the limits of the sign-off command's clock check. We have not
 separated the effect of the clock rules from that of the other changes
 to the tree.
