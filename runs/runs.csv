@@ -43,3 +43,5 @@ top-route-11,garfish_bpi,final,104.5,0,10.3,,0,102989,76,54844,repair on extract
 top-route-12,garfish_bpi,cts,-30.9,-30.9,-16.4,,,102590,76,,every signal pin placed from flow/garfish_bpi/pins.csv (release 1.0's pins); otherwise as top-route-11; repaired on global routes
 top-route-12,garfish_bpi,route,-15.2,-22.7,10.2,1475,,103218,76,,global routes after repair; repair on extracted routes then added 1094 hold buffers in 2 kept rounds
 top-route-12,garfish_bpi,final,54.3,0,10.5,,0,103292,77,57593,ECO 2 rounds (48 threshold twins; windowed setup 13.1 ps SS); SIGNOFF PASS but for record and levels (figures of top-route-11 and the tile's old report): setup 46.9 ps hold 10.3 ps (FF); mean clock arrival 446.3 ps SS; windowed crosstalk setup +11.3 ps SS hold +5.4 ps FF; pins as release 1.0
+release-1.1,bpi_tile,signoff,113.5,0,7.9,,0,3527,66,25680,make signoff --release from a clean checkout of 4c6432b; SIGNOFF PASS; DEF identical to 2026-12-24_tile_route_si; windowed crosstalk setup +15.0 ps SS hold +5.2 ps FF
+release-1.1,garfish_bpi,signoff,46.9,0,10.3,,0,7139,77,57593,make signoff --release and make handoff from a clean checkout of 4c6432b; SIGNOFF PASS; DEF identical to top-route-12; 28 hand-off files; windowed crosstalk setup +11.3 ps SS hold +5.4 ps FF
