@@ -104,8 +104,8 @@ Registers
 
 Addresses are byte addresses. Accesses are 32 bits wide. ``apb_pslverr``
 is 1 for an access to an unmapped address, a write to a read-only
-register, a refused mask write and a counter read that meets a core reset.
-Such an access changes nothing and reads 0.
+register, a refused mask write and a counter or TILE_BUSY read that meets
+a core reset. Such an access changes nothing and reads 0.
 
 =======  ================  ====  =========  ======================================
 Offset   Name              Type  Reset      Contents
@@ -115,6 +115,9 @@ Offset   Name              Type  Reset      Contents
                                             NUM_TILES; other bits read 0
 0x008    INFO              RO    see text   bits 4:0 NUM_TILES, bit 8 core domain
                                             in reset, other bits 0
+0x00C    TILE_BUSY         RO    0          bit i is 1 while tile i holds a job,
+                                            for i below NUM_TILES; other bits
+                                            read 0 (new in release 1.2)
 0x010    JOBS_ACCEPTED     RO    0          accepted jobs, wrapping at 2^32
 0x014    RESULTS_RETURNED  RO    0          delivered results, wrapping at 2^32
 =======  ================  ====  =========  ======================================
@@ -124,6 +127,25 @@ core reset. The counters are in the core domain and are reset by
 ``core_rst_n``. A counter read copies the counter's value in the core
 domain at some cycle after the read starts, so it returns a value at least
 as large as at the start of the read.
+
+TILE_BUSY is new in release 1.2. It lets software that disables a tile
+tell when the tile's last job has left it. It is read like the counters:
+the read copies the busy bits of every tile in the core domain at some
+cycle after the read starts, together with both counters, and completes
+with that copy. In core cycles, counting the rising edge at which a job is
+accepted as edge n, a tile's bit is 1 from the edge at which the
+dispatcher claims the tile for the job. In an idle block (no job queued
+or being dispatched, and a tile idle and not disabled) that is edge n+1. The bit stays 1
+while the tile works on the job and holds its result, and it is 0 from
+the edge at which ``res_valid`` first offers that result, or earlier.
+The result may still be inside the block, in the result path or the output
+buffer, while the bit reads 0. RESULTS_RETURNED tells when it has left.
+A TILE_BUSY read that starts after a TILE_DISABLE write has completed
+sees that write. When it reads 0 for a disabled tile, the tile holds no
+job and will receive none while it stays disabled. For example, software
+that disables tile 3 writes TILE_DISABLE, then reads TILE_BUSY until bit 3
+is 0, and may then take tile 3 out of service. A write to TILE_BUSY
+completes with ``apb_pslverr`` and changes nothing.
 
 ENABLE and TILE_DISABLE act in the core domain within 8 core cycles after
 the write completes. While ENABLE is 0 no job is accepted, and accepted jobs are
@@ -165,6 +187,23 @@ Results from both halves in one cycle  The arbiter takes one and the other half
                                        when both have results.
 Mask write that disables every         Refused with ``apb_pslverr``. The mask
 populated tile                         keeps its old value.
+TILE_BUSY read against a claim (new    The copy holds the bit of its own cycle.
+in 1.2)                                A claim in the copy's cycle or earlier
+                                       reads 1. A claim after it reads 0 and
+                                       shows in the next read.
+TILE_BUSY read against a tile going    The copy holds the bit of its own cycle.
+idle (new in 1.2)                      A read that completes before the
+                                       result is offered may read 1, and a
+                                       read that starts after ``res_valid``
+                                       has offered the result reads 0 unless
+                                       the tile has been claimed again.
+TILE_BUSY read against a TILE_DISABLE  APB carries one access at a time, so
+write (new in 1.2)                     they cannot overlap. A read that starts
+                                       after the write has completed sees it,
+                                       and a disabled tile that reads 0
+                                       receives no job after the copy.
+                                       A read that completes before the write
+                                       starts shows the old mask's claims.
 =====================================  ==========================================
 
 Resets
@@ -185,11 +224,14 @@ core_rst_n        Every accepted job, beat in flight and result is discarded and
                   the counters are cleared. The traversal unit must treat the
                   jobs it had in flight as lost. CTRL and TILE_DISABLE keep their
                   values. INFO bit 8 reads 1 while the core is in reset. A
-                  counter read that completes within 4 pclk cycles after
-                  ``core_rst_n`` falls may return the snapshot taken before
-                  the reset. Any later counter read in progress, or started
-                  during the reset, ends with ``apb_pslverr``. A counter read
-                  never returns any other value. The patch buffer keeps its contents, but
+                  counter or TILE_BUSY read that completes within 4 pclk
+                  cycles after ``core_rst_n`` falls may return the copy
+                  taken before the reset. Any later such read in progress,
+                  or started during the reset, ends with ``apb_pslverr``
+                  and reads 0. Such a read never returns any other value.
+                  The reset discards every job, so a TILE_BUSY read that
+                  starts after INFO bit 8 has returned to 0 reads 0 for
+                  every tile that has not been claimed since. The patch buffer keeps its contents, but
                   a fill that was interrupted must be sent again. A CTRL or
                   TILE_DISABLE write during the reset completes without
                   ``apb_pslverr`` and acts in the core within 8 core cycles
@@ -200,8 +242,9 @@ presetn           CTRL and TILE_DISABLE return to 0, so the core stops accepting
                   8 core cycles after ``presetn`` falls. An APB access in
                   progress is dropped. A CTRL or TILE_DISABLE write that is
                   dropped may already have been written, and may act in the
-                  core until the registers return to 0. A counter read's
-                  handshake returns to idle.
+                  core until the registers return to 0. A counter or
+                  TILE_BUSY read's handshake returns to idle, and the tiles'
+                  busy bits are not disturbed.
 ================  ==============================================================
 
 Minimum low time: ``core_rst_n`` 40 core_clk cycles and at least 3 pclk

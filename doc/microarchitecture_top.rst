@@ -189,7 +189,10 @@ the block ignores it until ``apb_penable`` has been seen low again.
 
 A counter read runs a four-phase handshake. The request rises once the
 previous acknowledge has fallen. The core domain copies both counters into
-a 64-bit holding register and raises the acknowledge. The APB side takes
+a 64-bit holding register and raises the acknowledge. In release 1.2 the
+holding register has 80 bits, and the same capture also copies the 16
+busy bits (claimed or idle not yet seen) from the dispatcher, which a
+TILE_BUSY read returns. The APB side takes
 the selected half of the holding register when the synchronized
 acknowledge arrives and drops the request, and the core drops the
 acknowledge after it. If the synchronized core reset status is seen before
@@ -266,5 +269,5 @@ collector re-timing slot (one per half)         105     take by an outer tile
 collector centre slot (one per half)            105     centre load
 output buffer first entry                       105     port advance with a result to load
 output buffer second entry                      105     push while the first entry holds
-snapshot holding register                       64      capture
+snapshot holding register (80 bits in 1.2)     64      capture
 ==============================================  ======  =====================================

@@ -629,6 +629,18 @@ handshake into a holding register in the core domain, which the APB side
 reads as qualified data once it sees the acknowledge. Either reset returns
 the handshake to idle. The register map is in the interface description.
 
+Release 1.2 adds TILE_BUSY at 0x00C, which tells software when a tile
+that it has disabled has finished its last job. A tile is busy while the
+dispatcher's registered claim on it is set or its idle status, as the
+collector returns it, is not yet seen. The 16 busy bits are copied on the
+same capture as the counters, into 16 more flops of the holding register
+(80 bits in all), each of which loads only on a capture, so a core reset
+while the APB side still reads a copy leaves the copy as it was. The APB
+side reads them like the counters. The change was made as an ECO on the
+routed top of release 1.1 (see the integration notes), so the RTL of
+rtl/ is that of 1.1 and the RTL of 1.2 is that of 1.1 with the patches of
+``eco/tile_busy`` applied.
+
 Cycle budget
 ------------
 
