@@ -9,7 +9,7 @@ SCAN_SEED ?= 1
 SCAN_TILE_NETLIST ?= $(BUILD)/bpi_tile/3_place.v
 SCAN_TILE_CHAINS ?= $(BUILD)/bpi_tile/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(BUILD)/garfish_bpi/3_place.v
-SCAN_TOP_CHAINS ?= $(BUILD)/garfish_bpi/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
 SCAN_RAM_MODEL = tb/models/fakeram_256x64.sv
 SCAN_TOP_BLOCK = --block bpi_tile --block-chains $(SCAN_TILE_CHAINS)
 

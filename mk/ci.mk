@@ -1,13 +1,19 @@
-# Continuous integration: the model, the bench on the RTL, both levels through
-# placement, the tile's equivalence, sign-off's early checks and the
-# floorplan targets, and the own reset and scan checks
+# Continuous integration: the model, the bench on the RTL of 1.1 and on the
+# patched RTL of 1.2, both levels through placement, the tile's
+# equivalence, sign-off's early checks and the floorplan targets, and the
+# own reset and scan checks
 
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 6
 
 .PHONY: ci ci-bench ci-early early-tile early-top check-floorplan
 
-ci: model ci-bench bench-sim gating-check test-top-unit test-unit-mutants equiv-tile ci-early check-floorplan xreset scan-tile
+ci: model ci-bench-eco ci-bench eco-bench-sim bench-sim gating-check test-top-unit test-unit-mutants equiv-tile ci-early \
+  check-floorplan xreset scan-tile
+
+# The patched design of the TILE_BUSY ECO first, then the frozen 1.1 design
+ci-bench-eco: eco-sources
+	$(SIGNOFF) run signoff/$(ECO_SIGNOFF).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
 
 ci-bench:
 	$(SIGNOFF) run signoff/garfish_bpi.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)

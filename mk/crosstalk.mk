@@ -37,7 +37,7 @@ define crosstalk
 	$(call place_and_route,scripts/crosstalk.tcl,$(dir $@)$*.log,\
 	  CROSSTALK_MODE=$(word 1,$(subst _, ,$*)) CROSSTALK_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CROSSTALK_LIBS="$(call TIMING_LIBS,$(call UPPER,$(word 2,$(subst _, ,$*))))" CROSSTALK_MACRO_LIBS="$(2)" \
-	  CROSSTALK_DB=$(BUILD)/$(1)/6_final.odb CROSSTALK_SPEF=$(BUILD)/$(1)/6_final.spef \
+	  CROSSTALK_DB=$(LEVEL_BUILD_$(1))/6_final.odb CROSSTALK_SPEF=$(LEVEL_BUILD_$(1))/6_final.spef \
 	  CROSSTALK_SDC=$(CROSSTALK_SDC_$(1)_$(word 1,$(subst _, ,$*))) CROSSTALK_HOOK=$(CROSSTALK_HOOK) \
 	  CROSSTALK_REPORTS=$(dir $@))
 	touch $@

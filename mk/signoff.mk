@@ -1,6 +1,7 @@
-# make signoff: both levels from the sources to GDS, the sign-off command on
-# each, and the project's own checks, with a summary of what passed and
-# what is open.
+# make signoff: both levels from the sources to GDS, the TILE_BUSY ECO on
+# the routed top, the sign-off command on the tile, the 1.1 top and the
+# ECO's top, and the project's own checks on both tops, with a summary of
+# what passed and what is open.
 
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 
@@ -14,7 +15,9 @@ SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_T
   SCAN_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 
 SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing crosstalk \
-  scan-tile scan-top xreset check-floorplan proofs gating-check test-top-unit test-unit-mutants handoff-checks
+  scan-tile scan-top xreset check-floorplan proofs gating-check test-top-unit test-unit-mutants handoff-checks \
+  eco signoff-eco eco-flat-timing eco-crosstalk eco-scan-top eco-xreset eco-check-floorplan eco-gating-check \
+  eco-handoff-checks
 
 .PHONY: signoff
 
@@ -31,6 +34,7 @@ signoff:
 	    status=1; \
 	  fi; \
 	done; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff_signoff-tile.log $(BUILD)/signoff_signoff-top.log >> $(SIGNOFF_SUMMARY) || true; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff_signoff-tile.log $(BUILD)/signoff_signoff-top.log \
+	  $(BUILD)/signoff_signoff-eco.log >> $(SIGNOFF_SUMMARY) || true; \
 	cat $(SIGNOFF_SUMMARY); \
 	exit $$status

@@ -48,6 +48,11 @@ $(TILE_VIEWS)/bpi_tile_%.lib: $(STAMPS)/tile_views.sha | $(TILE_VIEWS)/bpi_tile.
 
 $(TILE_LEF): $(TILE_VIEWS)/bpi_tile_ss.lib
 
+# A given top layout (TOP_LAYOUT=given, for an ECO's result under
+# TOP_BUILD) has no stage rules, so its checks and views never rebuild it.
+TOP_LAYOUT ?= flow
+
+ifneq ($(TOP_LAYOUT),given)
 # top synthesis, with the tile and the SRAMs as cells of their Liberty views
 synth-top: $(TOP_BUILD)/synth.v
 
@@ -71,6 +76,7 @@ place-top: $(TOP_BUILD)/3_place.def
 $(TOP_BUILD)/3_place.def: $(STAMPS)/top_floorplan.sha $(STAMPS)/top_flow.sha | $(TOP_BUILD)/2_floorplan.def
 	$(call place_and_route,flow/garfish_bpi/place.tcl,$(TOP_BUILD)/logs/3_place.log,\
 	  DB=$(TOP_BUILD)/2_floorplan.odb SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD),$(TOP_SETTINGS))
+endif
 
 clean-top:
 	rm -rf $(TOP_BUILD) $(TILE_VIEWS)

@@ -15,6 +15,9 @@ TOP_STAGE_VARIABLES = SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_BUILD) FAST_LIB_FILE
 
 .PHONY: cts-top route-top eco-top gds-top top-views signoff-top flat-timing
 
+gds-top: $(TOP_BUILD)/6_final.gds
+
+ifneq ($(TOP_LAYOUT),given)
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.def
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.def
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.def
@@ -60,8 +63,6 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP
 
 # GDS: the DEF streamed by KLayout and merged with the cells' and the
 # tile's layout. The SRAMs have none in the platform and stay empty cells.
-gds-top: $(TOP_BUILD)/6_final.gds
-
 TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(TILE_BUILD)/6_final.gds
 
@@ -74,11 +75,13 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TI
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+endif
 
 # The top's own abstract and timing views for integration, each corner in a
 # session of its own, from the routed top on the tile's views of the same
 # corner. The SRAM has a typical view only, which serves every corner.
 TOP_VIEWS = $(TOP_BUILD)/views
+TOP_STAMP ?= top
 TOP_VIEW_FILES = $(TOP_VIEWS)/garfish_bpi.lef $(TOP_VIEWS)/garfish_bpi_ss.lib \
   $(TOP_VIEWS)/garfish_bpi_tt.lib $(TOP_VIEWS)/garfish_bpi_ff.lib
 
@@ -95,10 +98,10 @@ $(TOP_VIEWS)/garfish_bpi.sdc: $(TOP_SDC) mk/top_route.mk
 	grep -v '^ *set_driving_cell' $< > $@
 	echo 'set_false_path -from [get_ports {$(TOP_VIEW_RESETS)}]' >> $@
 
-$(eval $(call stamp,top_views,$(TOP_BUILD)/6_final.def $(TOP_VIEWS)/garfish_bpi.sdc flow/views.tcl $(TILE_LEF) \
+$(eval $(call stamp,$(TOP_STAMP)_views,$(TOP_BUILD)/6_final.def $(TOP_VIEWS)/garfish_bpi.sdc flow/views.tcl $(TILE_LEF) \
   $(TILE_VIEWS)/bpi_tile_ss.lib $(TILE_VIEWS)/bpi_tile_tt.lib $(TILE_VIEWS)/bpi_tile_ff.lib))
 
-$(TOP_VIEWS)/garfish_bpi_%.lib: $(STAMPS)/top_views.sha
+$(TOP_VIEWS)/garfish_bpi_%.lib: $(STAMPS)/$(TOP_STAMP)_views.sha
 	$(call place_and_route,flow/views.tcl,$(TOP_VIEWS)/logs/$*.log,\
 	  VIEW_DESIGN=$(TOP) VIEW_DEF=$(TOP_BUILD)/6_final.def VIEW_SDC=$(TOP_VIEWS)/garfish_bpi.sdc VIEWS_DIR=$(TOP_VIEWS) \
 	  VIEW_CORNER=$* VIEW_LEFS="$(RAM_LEF) $(TILE_LEF)" \

@@ -9,7 +9,15 @@ HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null 
 TILE_RUN ?= $(shell awk -F, '$$2 == "$(TILE)" && $$3 == "final" {run = $$1} END {print run}' runs/runs.csv)
 TOP_RUN ?= $(shell awk -F, '$$2 == "$(TOP)" && $$3 == "final" {run = $$1} END {print run}' runs/runs.csv)
 
-.PHONY: extract-tile extract-top standalone-sdc sdc-check model-check edge-check scan-lists handoff handoff-checks pin-check
+# Each level's build folder and sign-off report, which an ECO's checks
+# point at its own
+LEVEL_BUILD_$(TILE) = $(TILE_BUILD)
+LEVEL_BUILD_$(TOP) = $(TOP_BUILD)
+SIGNOFF_NAME_$(TILE) = $(TILE)
+SIGNOFF_NAME_$(TOP) ?= $(TOP)
+
+.PHONY: extract-tile extract-top standalone-sdc sdc-check model-check edge-check scan-lists handoff handoff-folder \
+  handoff-checks pin-check
 
 # The hand-off views against sign-off and the layout, for make signoff
 handoff-checks:
@@ -121,7 +129,7 @@ $(TOP_BUILD)/sdc/garfish_bpi_shift_%.sdc: $(TOP_SPEF) constraints/garfish_bpi_sh
 # message while the SDC is read, fails.
 SDC_CHECK_CORNERS = ss tt ff
 SDC_CHECKS = $(foreach level,$(TILE) $(TOP),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
-  $(BUILD)/$(level)/sdc_check/$(mode)_$(corner).pass)))
+  $(LEVEL_BUILD_$(level))/sdc_check/$(mode)_$(corner).pass)))
 
 sdc-check: $(SDC_CHECKS)
 	grep -h '^bpi_tile\|^garfish_bpi\|^largest' $(SDC_CHECKS:.pass=.txt)
@@ -130,12 +138,12 @@ sdc-check: $(SDC_CHECKS)
 define sdc_check
 	mkdir -p $(dir $@)
 	for sdc in $(5):tsv $(SDC_SOURCE_$(1)_$(2)):reference.tsv; do \
-	  PORT_LIBS="$(call TIMING_LIBS,$(call UPPER,$(3))) $(4)" PORT_NETLIST=$(BUILD)/$(1)/6_final.v PORT_DESIGN=$(1) \
-	  PORT_SPEF=$(BUILD)/$(1)/extracted.spef PORT_SDC=$${sdc%%:*} PORT_OUT=$(@:.pass=).$${sdc##*:} \
+	  PORT_LIBS="$(call TIMING_LIBS,$(call UPPER,$(3))) $(4)" PORT_NETLIST=$(LEVEL_BUILD_$(1))/6_final.v PORT_DESIGN=$(1) \
+	  PORT_SPEF=$(LEVEL_BUILD_$(1))/extracted.spef PORT_SDC=$${sdc%%:*} PORT_OUT=$(@:.pass=).$${sdc##*:} \
 	    $(STA) -no_init -threads $(TIMING_THREADS) -exit scripts/port_slacks.tcl > $(@:.pass=).$${sdc##*:}.log 2>&1 \
 	    || { tail -20 $(@:.pass=).$${sdc##*:}.log; exit 1; }; \
 	done
-	python3 scripts/compare_port_slacks.py --signoff $(SIGNOFF_REPORTS)/$(1)/timing/$(2)/$(call UPPER,$(3))/sta.tsv \
+	python3 scripts/compare_port_slacks.py --signoff $(SIGNOFF_REPORTS)/$(SIGNOFF_NAME_$(1))/timing/$(2)/$(call UPPER,$(3))/sta.tsv \
 	  --ours $(@:.pass=.tsv) --reference $(@:.pass=.reference.tsv) --log $(@:.pass=.tsv.log) \
 	  --label "$(1) $(2) $(call UPPER,$(3))" --report $(@:.pass=.txt) > /dev/null \
 	  || { cat $(@:.pass=.txt) | head -40; exit 1; }
@@ -153,7 +161,7 @@ $(TOP_BUILD)/sdc_check/%.pass: $(TOP_BUILD)/sdc/garfish_bpi_%.sdc $(TOP_BUILD)/6
 # the level's functional SDC of the corner with every port delay at zero
 # and every input on an ideal ramp.
 MODEL_CHECK_CORNERS = ss ff
-MODEL_CHECKS = $(foreach level,$(TILE) $(TOP),$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/$(level)/model_check/$(corner)/pass))
+MODEL_CHECKS = $(foreach level,$(TILE) $(TOP),$(foreach corner,$(MODEL_CHECK_CORNERS),$(LEVEL_BUILD_$(level))/model_check/$(corner)/pass))
 
 model-check: $(MODEL_CHECKS)
 	grep -h -A8 '^largest' $(MODEL_CHECKS:pass=report.txt)
@@ -240,8 +248,16 @@ handoff_files = $(1):$(2)/6_final.gds:$(1).gds $(1):$(2)/6_final.v:$(1).v $(1):$
 
 HANDOFF_FILES = $(call handoff_files,$(TILE),$(TILE_BUILD),$(TILE_VIEWS)) $(call handoff_files,$(TOP),$(TOP_BUILD),$(TOP_VIEWS))
 
+# Release 1.2 hands over the ECO's top, whose abstract must equal that of
+# the 1.1 top it was made from, with the tile's views unchanged.
 handoff:
-	$(MAKE) --no-print-directory gds-tile tile-views gds-top top-views standalone-sdc scan-lists $(SIGNOFF_VARIABLES) $(HANDOFF_MAKE_OPTIONS)
+	$(MAKE) --no-print-directory gds-tile tile-views gds-top top-views eco $(SIGNOFF_VARIABLES) $(HANDOFF_MAKE_OPTIONS)
+	$(ECO_MAKE) handoff-folder $(SIGNOFF_VARIABLES) $(ECO_AS_TOP) $(HANDOFF_MAKE_OPTIONS)
+
+handoff-folder:
+	$(MAKE) --no-print-directory tile-views top-views standalone-sdc scan-lists
+	cmp $(TOP_VIEWS)/$(TOP).lef $(BASE_TOP_BUILD)/views/$(TOP).lef \
+	  || { echo "the top's abstract differs from that of the 1.1 top"; exit 1; }
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 	  --run $(TILE)=$(TILE_RUN) --run $(TOP)=$(TOP_RUN) $(HANDOFF_FILES)

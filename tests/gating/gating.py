@@ -29,14 +29,15 @@ def bench_runs(names):
     return runs
 
 
-def build(rtl, folder, threads):
+def build(rtl, folder, threads, bench_root=ROOT):
     """Verilate the bench with the checker on the RTL in rtl. Returns an error text or None."""
     sources = []
     for part in ("common", "tile", "top"):
         sources += sorted(str(path) for path in (rtl / part).glob("*.sv"))
     if not sources:
         return f"no RTL in {rtl}"
-    sources += [str(ROOT / name) for name in BENCH]
+    # The probe and the checker are this check's own, the bench and its models come from bench_root.
+    sources += [str((ROOT if name.startswith("tests/") else bench_root) / name) for name in BENCH]
     missing = [name for name in sources if not pathlib.Path(name).is_file()]
     if missing:
         return f"missing {missing[0]}"
@@ -93,12 +94,12 @@ def run(folder, name, plusargs):
             "counts": counts, "seconds": time.time() - start}
 
 
-def check(rtl, folder, threads, runs):
+def check(rtl, folder, threads, runs, bench_root=ROOT):
     """Build and run every run. Returns (build error or None, results, build seconds)."""
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     start = time.time()
-    error = build(rtl, folder, threads)
+    error = build(rtl, folder, threads, bench_root)
     seconds = time.time() - start
     if error:
         return error, [], seconds
@@ -120,6 +121,7 @@ def main():
     parser.add_argument("--runs", nargs="*", default=[], help="bench runs (default: all of the design file)")
     parser.add_argument("--threads", type=int, default=4, help="threads of the Verilator build")
     parser.add_argument("--mutants", type=pathlib.Path, help="folder of patches, each of which must fail the check")
+    parser.add_argument("--bench", type=pathlib.Path, default=ROOT, help="folder whose tb/ holds the bench (default: the project's)")
     args = parser.parse_args()
 
     runs = bench_runs(args.runs)
@@ -130,7 +132,7 @@ def main():
 
     # Unpatched RTL
     if not args.mutants:
-        error, results, build_seconds = check(args.rtl.resolve(), args.build.resolve(), args.threads, runs)
+        error, results, build_seconds = check(args.rtl.resolve(), args.build.resolve(), args.threads, runs, args.bench.resolve())
         print(f"clock-gating check on {args.rtl}: build {build_seconds:.0f} s")
         if error:
             print(f"GATING FAIL {error}")
