@@ -27,6 +27,10 @@ def main():
     arguments = parser.parse_args()
 
     runs = dict(item.split("=", 1) for item in arguments.run)
+    unnamed = sorted(level for level, run in runs.items() if not run)
+    if unnamed:
+        print(f"handoff: no run named for {', '.join(unnamed)} (runs/runs.csv has no final row)")
+        sys.exit(1)
     entries = [item.split(":", 2) for item in arguments.files]
     missing = [source for _, source, _ in entries if not os.path.isfile(source)]
     if missing:
