@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second review of the plan added the
 cases R-1 to R-5, a read of the signed-off layouts as an integrator
-would read them added C-1 to C-11, and a read of release 1.0 for signal
-integrity added C-12 to C-20. Each row gives the failing case, the fix and the test or
+would read them added C-1 to C-11, a read of release 1.0 for signal
+integrity added C-12 to C-20, and the review of the TILE_BUSY ECO plan
+for release 1.2 added ECO-1 to ECO-5. Each row gives the failing case, the fix and the test or
 run that covers it. Bench runs are named by their plusargs
 (``test=workload`` and so on, see the test plan).
 
@@ -350,3 +351,66 @@ run that covers it. Bench runs are named by their plusargs
      - ``make check-floorplan`` (placed top) and ``make pin-check``
        (routed top, in the hand-off checks); the check fails on
        ``top-route-11``.
+   * - ECO-1
+     - The ECO's repair sizes cells and then legalizes with only unchanged
+       masters and threshold twins held. The change adds 16 loads to the
+       capture net, which also drives the copy's clock-gate enable, and a
+       load to each claim and idle-seen output, so an upsized driver in an
+       abutted channel row would be shifted, and the frozen placement
+       check and the cells_moved goal would fail.
+     - medium
+     - Repair uses threshold twins, new buffers and only sizes that fit in
+       place; a sized cell that legalization would move takes its old size
+       back. New loads get cells of their own: a buffer each for the
+       capture, hold and scan-enable nets, and a stub cell beside each
+       claim and idle flop, on the buffered copy with the most slack.
+       The script fails if a cell of the start moved.
+     - ECO sign-off run (``frozen`` placement, goal ``cells_moved`` at 0);
+       ``runs/2026-12-24_tile_busy_eco.rst``.
+   * - ECO-2
+     - TILE_DISABLE acts within 8 core cycles after its write completes,
+       and a TILE_BUSY read may start at that edge, so the dispatcher
+       could claim the tile after the copy and the read would return 0
+       for a tile about to receive a job.
+     - medium
+     - The interface states that a TILE_BUSY read that starts after a
+       TILE_DISABLE write has completed sees that write. The read's
+       request needs at least three pclk cycles and a synchronizer to
+       reach the core, against two core cycles for the mask.
+     - Bench: a TILE_DISABLE write and a TILE_BUSY read back to back with
+       a claim of the tile inside the window (see the test plan).
+   * - ECO-3
+     - A copy taken in the decision cycle reads 0 although the job is
+       claimed, and the bit falls about two cycles after the collector
+       takes the result, while the result may wait under ``res_ready`` =
+       0, so no port event bounds either edge.
+     - medium
+     - The interface gives both edges in port terms: the bit rises at the
+       claim, edge n+1 for a job accepted at edge n in an idle block, and
+       is 0 from the edge at which ``res_valid`` first offers the result,
+       or earlier. It says that the result may still be in the block.
+     - Bench: both edges checked in port terms in mid-traffic, with the
+       result held in the output buffer (see the test plan).
+   * - ECO-4
+     - On the copy's gate (enable capture or reset), a holding flop that
+       loads the busy bits directly takes all ones when a core reset
+       clears idle-seen while the APB side still reads a copy, and the
+       read completes with 0xFFFF.
+     - low
+     - Each new flop loads only on a capture, through a hold gate like
+       the counter bits' own.
+     - Bench: a core reset in each cycle of a TILE_BUSY read; ECO
+       sign-off ``equiv`` against the patched RTL's synthesis.
+   * - ECO-5
+     - With the interface change left inside the patch, the handed-over
+       specification lists five registers and gives 0x00C as unmapped.
+     - low
+     - The interface, specification, top microarchitecture, integration
+       notes (scan chain table among them) and README are edited in the
+       tree and mark what is new in 1.2. Only RTL and bench changes are
+       patches.
+     - Release 1.2 record, not yet made: documents against the 1.2 views
+       (register map against the patched RTL, chain 8 length against the
+       chain list, LEF equal to 1.1's). Done so far: the floorplan check
+       reads chain 8 at 2,264 flops, and the ECO's LEF equals 1.1's byte
+       for byte (``make handoff``).

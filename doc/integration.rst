@@ -7,10 +7,53 @@ across its north edge, the L1 data cache across its south edge and the APB
 across its west edge. The block is fed from bumps over its M9 straps.
 Inside it sit sixteen copies of the hardened tile ``bpi_tile``, six SRAMs
 and the logic of the top, and the core sees none of them apart from the
-views. Each figure below names the run that made it. Release 1.1 hands
-off the layout of run ``top-route-12``, built on the tile of run
+views. Each figure below names the run that made it. Release 1.2 hands
+off the layout of run ``tile-busy-eco``, the TILE_BUSY ECO made on the
+routed top of release 1.1 (run ``top-route-12``), built on the tile of run
 ``2026-12-24_tile_route_si``; figures that name an earlier run were not
 measured again on it.
+
+Releases and the TILE_BUSY ECO
+------------------------------
+
+=======  ==================================================================
+Release  What the core sees
+=======  ==================================================================
+1.0      first signed-off block
+1.1      same function, pins and outline; clock routing rules and repair
+         for crosstalk
+1.2      TILE_BUSY (0x00C, read-only): bit i is 1 while tile i holds a
+         job. Pins, outline, placement and the tile are those of 1.1.
+=======  ==================================================================
+
+Software that takes a tile out of service writes its bit of TILE_DISABLE
+and then reads TILE_BUSY until the tile's bit is 0, after which the tile
+holds no job and receives none while it stays disabled. The register and
+its timing are in the interface description (section Registers).
+
+Release 1.2 was made as a functional ECO on the routed top of 1.1, not by
+a new implementation. The RTL and testbench changes are patches
+(``eco/tile_busy``), and ``eco/tile_busy/eco.tcl`` adds 180 cells to the
+1.1 database in free sites: a busy gate beside each tile's claim and idle
+flops in the channels, 66 repeaters on the 16 busy wires to the APB strip,
+16 holding flops on the counter copy's gated clock, and the APB block's
+decode and read select. No cell of 1.1 moved or changed size, and the
+pins, their order and the outline are those of 1.1, so the abstract LEF
+is byte for byte that of 1.1 and the tile's views are unchanged. The new
+flops join scan chain 8, which grows from 2,248 to 2,264 flops. The run
+record ``runs/2026-12-24_tile_busy_eco.rst`` gives the change and its
+timing before and after.
+
+The block carries no spare cells. Every cell of 1.1 serves the function,
+so a change can only be made with new cells in free sites, which means new
+base layers, and a metal-only ECO is not possible on this block. A spare
+cluster in each of the 16 channels and in the centre region and APB strip,
+sized to a change like this one (two scan flops, two OAI22, two NOR2, two
+AO22, one AND4, two INVx2 and eight BUFx4, with a tie cell of each
+value), would take about 2.6 um2 a cluster and 47 um2 for the 18
+clusters, 0.7% of the area of the top's own cells (7,139 um2) and 0.05%
+of the block's placed area. The next full implementation should place
+them.
 
 Outline
 -------
@@ -402,13 +445,15 @@ Chain    Clock      Flops                                           Length  Inve
 1, 3     core_clk   tile chains 1 and 3 of the west tiles           5,328   no
 4, 6     core_clk   tile chains 0 and 2 of the east tiles           5,320   no
 5, 7     core_clk   tile chains 1 and 3 of the east tiles           5,328   no
-8        core_clk   top's flops west of the die's middle            2,248   no
+8        core_clk   top's flops west of the die's middle            2,264   no
 9        core_clk   top's flops east of the die's middle            2,373   yes
 10       pclk       APB strip                                       90      no
 =======  =========  ==============================================  ======  =========
 
-The lengths are those of the chain lists of run ``top-route-12`` and its tile
-(665 and 666 flops a tile chain), as ``make signoff`` shifted them. The
+The lengths are those of the chain lists of run ``tile-busy-eco`` and its
+tile (665 and 666 flops a tile chain), as ``make signoff`` shifted them.
+Release 1.2 adds the 16 TILE_BUSY holding flops to chain 8 (2,248 flops in
+1.1), after ``u_counters.snapshot[63]``, so the chain keeps its sense. The
 scan flop (SDFH) has only an inverted output, so every link inverts, and a
 chain of odd length returns its input inverted.
 

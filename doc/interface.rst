@@ -140,7 +140,8 @@ while the tile works on the job and holds its result, and it is 0 from
 the edge at which ``res_valid`` first offers that result, or earlier.
 The result may still be inside the block, in the result path or the output
 buffer, while the bit reads 0. RESULTS_RETURNED tells when it has left.
-A TILE_BUSY read that starts after a TILE_DISABLE write has completed
+A read starts at the ``pclk`` edge that samples its setup phase. A
+TILE_BUSY read that starts after a TILE_DISABLE write has completed
 sees that write. When it reads 0 for a disabled tile, the tile holds no
 job and will receive none while it stays disabled. For example, software
 that disables tile 3 writes TILE_DISABLE, then reads TILE_BUSY until bit 3
@@ -230,8 +231,12 @@ core_rst_n        Every accepted job, beat in flight and result is discarded and
                   or started during the reset, ends with ``apb_pslverr``
                   and reads 0. Such a read never returns any other value.
                   The reset discards every job, so a TILE_BUSY read that
-                  starts after INFO bit 8 has returned to 0 reads 0 for
-                  every tile that has not been claimed since. The patch buffer keeps its contents, but
+                  starts after ``core_rst_n`` has risen either ends with
+                  ``apb_pslverr`` (while INFO bit 8 still reads 1) or
+                  reads 0 for every tile that has not been claimed since.
+                  The time from a read's start to its copy is not
+                  specified, only that the copy lies between the read's
+                  start and its completion. The patch buffer keeps its contents, but
                   a fill that was interrupted must be sent again. A CTRL or
                   TILE_DISABLE write during the reset completes without
                   ``apb_pslverr`` and acts in the core within 8 core cycles

@@ -269,5 +269,5 @@ collector re-timing slot (one per half)         105     take by an outer tile
 collector centre slot (one per half)            105     centre load
 output buffer first entry                       105     port advance with a result to load
 output buffer second entry                      105     push while the first entry holds
-snapshot holding register (80 bits in 1.2)     64      capture
+snapshot holding register (80 bits in 1.2)      64      capture
 ==============================================  ======  =====================================

@@ -362,6 +362,46 @@ one for each power-only survivor of the mutant check, builds the check on
 that copy and requires at least one run to print ``GATING FAIL``. It first
 runs ``make gating-check`` on the unchanged RTL, which must pass.
 
+TILE_BUSY (release 1.2)
+-----------------------
+
+Release 1.2's bench is the 1.1 bench with the patch ``eco/tile_busy/tb.patch``,
+which ``make eco-sources`` applies to a copy. It keeps the twelve runs and
+adds TILE_BUSY cases to seven of them, listed in the patched
+``tb/README.rst``, which also gives the rule by which every TILE_BUSY read
+is judged. The review items of the ECO map to them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Review item
+     - Case
+     - Run
+   * - ECO-2
+     - TILE_DISABLE written and TILE_BUSY read back to back, with a job
+       offered in each core cycle of the write's last two pclk cycles.
+       Both outcomes occur; a tile that reads 0 receives no job later.
+     - ``mask``
+   * - ECO-3
+     - The bit read just after a claim (1) and while the result waits at
+       the port under ``res_ready`` = 0 (0), in mid-traffic; every read
+       of every run judged over its copy window.
+     - ``mask``, all runs
+   * - ECO-4
+     - A TILE_BUSY read starting in each pclk cycle around a core reset
+       of minimum length and of an APB reset, and in the first cycle after
+       each; never a value but the copy from before the reset or 0.
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+   * - (interface)
+     - Writes to 0x00C end with ``apb_pslverr``; bits at and above
+       NUM_TILES read 0; a full block reads every tile busy.
+     - ``directed``, ``backpressure``
+
+The clock-gating check runs the patched bench on the patched RTL
+(``make eco-gating-check``), and the patched design's mutant and coverage
+checks run in CI (``make ci-bench-eco``).
+
 Layout checks
 -------------
 
