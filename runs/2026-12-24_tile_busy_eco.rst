@@ -215,6 +215,10 @@ The patched bench on the unpatched 1.1 RTL fails the seven runs that read
 TILE_BUSY, for example "TILE_BUSY read from 417.9 to 456.4 ns ended with
 pslverr with the core out of reset".
 
+``make handoff`` with the 1.1 abstract replaced by a copy whose outline
+reads 1000 um wide stops with ``the top's abstract differs from that of
+the 1.1 top`` (exit 2) and leaves the hand-off folder as it was.
+
 A copy of the script that moves one cell of the start by a site before
 its last check (``u_counters.snapshot[0]``) ends with
 ``tile busy: 1 cells of the start moved`` and writes no database.
