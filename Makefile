@@ -61,6 +61,8 @@ help:
 	@echo "make eco              release 1.2: the TILE_BUSY ECO on the routed top of 1.1, with its views"
 	@echo "make signoff-eco      the sign-off command on the ECO's top; eco-flat-timing, eco-crosstalk and"
 	@echo "                      the other eco-* targets run the own checks on it"
+	@echo "make eco-doc-check    the interface's register table and the integration notes' chain table"
+	@echo "                      against the patched RTL and the ECO's chain lists"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration (the ECO's top)"
 	@echo "make pin-map | clock-arrivals   pin map and clock arrivals of the routed levels"
 	@echo "make ci               what CI runs"

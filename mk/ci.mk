@@ -8,7 +8,7 @@ SIGNOFF_THREADS ?= 6
 
 .PHONY: ci ci-bench ci-early early-tile early-top check-floorplan
 
-ci: model ci-bench-eco ci-bench eco-bench-sim bench-sim gating-check test-top-unit test-unit-mutants equiv-tile ci-early \
+ci: model ci-bench-eco eco-doc-registers ci-bench eco-bench-sim bench-sim gating-check test-top-unit test-unit-mutants equiv-tile ci-early \
   check-floorplan xreset scan-tile
 
 # The patched design of the TILE_BUSY ECO first, then the frozen 1.1 design

@@ -17,7 +17,7 @@ SIGNOFF_VARIABLES = TILE_VIEW_SOURCE=$(TILE_BUILD)/6_final.def TILE_VIEW_CLOCK_T
 SIGNOFF_STEPS = gds-tile signoff-tile tile-views gds-top top-views signoff-top flat-timing crosstalk \
   scan-tile scan-top xreset check-floorplan proofs gating-check test-top-unit test-unit-mutants handoff-checks \
   eco signoff-eco eco-flat-timing eco-crosstalk eco-scan-top eco-xreset eco-check-floorplan eco-gating-check \
-  eco-handoff-checks
+  eco-handoff-checks eco-doc-check
 
 .PHONY: signoff
 

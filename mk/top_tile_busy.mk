@@ -14,7 +14,8 @@ ECO_RUN ?= $(shell awk -F, '$$2 == "$(ECO_SIGNOFF)" && $$3 == "final" {run = $$1
 BASE_TOP_BUILD = $(BUILD)/$(TOP)
 
 .PHONY: eco eco-sources eco-bench-sim synth-eco eco-route eco-finish eco-gds eco-views signoff-eco \
-  eco-flat-timing eco-crosstalk eco-scan-top eco-xreset eco-check-floorplan eco-gating-check eco-handoff-checks
+  eco-flat-timing eco-crosstalk eco-scan-top eco-xreset eco-check-floorplan eco-gating-check eco-handoff-checks \
+  eco-doc-registers eco-doc-check
 
 # patched copies of rtl/ and tb/
 eco-sources: $(ECO_SOURCES)/applied
@@ -58,6 +59,10 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCES)/applied $(TOP_SDC) tools/synth.tcl tools/to
 # the top's own finish step on the result
 ECO_SETTINGS = $(TOP_SETTINGS) $(ECO_DIR)/settings.sh
 ECO_SCRIPT = $(ECO_DIR)/eco.tcl
+
+# Placement writes the chain lists beside its database.
+$(BASE_TOP_BUILD)/scan_chains.txt: $(BASE_TOP_BUILD)/3_place.def
+$(TILE_BUILD)/scan_chains.txt: $(TILE_BUILD)/3_place.def
 
 $(eval $(call stamp,eco_start,$(BASE_TOP_BUILD)/5_eco.odb $(BASE_TOP_BUILD)/scan_chains.txt))
 $(eval $(call stamp,eco_flow,$(ECO_SCRIPT) $(ECO_DIR)/settings.sh $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW) \
@@ -136,3 +141,15 @@ eco-gating-check: eco-sources
 
 eco-handoff-checks:
 	$(ECO_MAKE) handoff-checks
+
+# The hand-off documents against the patched design: the interface's
+# register table against the APB block's address constants, and the
+# integration notes' chain table against the chain lists of the ECO's top
+# and of the tile
+eco-doc-registers: eco-sources
+	python3 scripts/doc_check.py --interface doc/interface.rst --rtl $(ECO_SOURCES)/rtl/top/apb_regs.sv
+
+eco-doc-check: eco-sources $(ECO_BUILD)/scan_chains.txt $(TILE_BUILD)/scan_chains.txt
+	python3 scripts/doc_check.py --interface doc/interface.rst --rtl $(ECO_SOURCES)/rtl/top/apb_regs.sv \
+	  --integration doc/integration.rst --top-chains $(ECO_BUILD)/scan_chains.txt \
+	  --tile-chains $(TILE_BUILD)/scan_chains.txt
