@@ -409,8 +409,10 @@ run that covers it. Bench runs are named by their plusargs
        notes (scan chain table among them) and README are edited in the
        tree and mark what is new in 1.2. Only RTL and bench changes are
        patches.
-     - Release 1.2 record, not yet made: documents against the 1.2 views
-       (register map against the patched RTL, chain 8 length against the
-       chain list, LEF equal to 1.1's). Done so far: the floorplan check
-       reads chain 8 at 2,264 flops, and the ECO's LEF equals 1.1's byte
-       for byte (``make handoff``).
+     - ``make eco-doc-check`` (in ``make signoff``): the interface's
+       register table against the patched APB block's address constants,
+       and the integration notes' chain table against the ECO's chain
+       lists (chain 8 at 2,264 flops); seen to fail on 1.1's RTL, on a
+       moved offset and on 1.1's chain list. ``make handoff`` compares
+       the ECO's LEF with 1.1's byte for byte. Both passed on the views of
+       the release run (Release 1.2 record).

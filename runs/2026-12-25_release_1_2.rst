@@ -7,20 +7,28 @@ TILE_BUSY ECO on the routed top of release 1.1): the RTL, bench,
 constraints and layout scripts of 1.1 are unchanged, the RTL and bench
 changes are patches in ``eco/tile_busy``, and ``eco/tile_busy/eco.tcl``
 adds 180 cells to the routed 1.1 top. In a fresh clone of it, with an
-empty build folder, on a machine whose build cache was empty, we ran::
+empty build folder, on a machine whose build cache was empty, the
+commands were::
 
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-``make signoff`` had run for 6 hours when this record was written.
+``make signoff`` took 6 h 17 min 49 s at 550% CPU and 25.1 GB at most,
+and ``make handoff`` 9 seconds, since every view was built by then. The
+1.1 steps took 2 h 15 min in release 1.1's run; here the
+top's drc alone took 87 min on the 1.1 top and 80 min on the ECO's top,
+the CI run below shared the machine for its first hour, and the ECO's
+steps (the ECO, its sign-off run and its own checks, about 2 h 20 min)
+are new in 1.2.
 A clean-checkout CI run (``.ci/run`` with an empty home folder) on the
 release commit ran beside it on the same machine and passed in 1 h 3 min
-48 s; it took 43.5 min on its own (README, section Tests).
+48 s; alone, from a clean clone of d962e98, it took 43.5 min (README,
+section Building).
 
 Sign-off
 --------
 
-Every step that had finished passed (interim)::
+Every step passed::
 
     pass  gds-tile
     pass  signoff-tile
@@ -46,10 +54,11 @@ Every step that had finished passed (interim)::
     pass  eco-scan-top
     pass  eco-xreset
     pass  eco-check-floorplan
-
-The last two steps, ``eco-gating-check`` and ``eco-handoff-checks``, and
-``make handoff`` were still running when this record was written; it
-will be completed with their results.
+    pass  eco-gating-check
+    pass  eco-handoff-checks
+    SIGNOFF PASS bpi_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS garfish_bpi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS garfish_bpi_tile_busy: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 All three sign-off reports read ``release: true`` with no check left unrun. The
 ``record`` check of the ECO's configuration passed against
@@ -117,16 +126,16 @@ Scan chain 8                           2,248 flops          2,264 flops
 Cells of the design (16 tiles)         468,473              468,653
 =====================================  ===================  ===================
 
-The ECO's own goals, from the same report: cells_added 180 (at most 216), cells_moved
-0 (at most 0), nets_rerouted 840 (at most 1,072), with 0 cells removed or
+The ECO's own goals, from the same report: cells_added 180 (at most
+216), cells_moved 0 (at most 0), nets_rerouted 840 (at most 1,072), with 0 cells removed or
 resized; ``frozen`` kept pins, pin order, outline and placement with 0
 changes each; ``equiv`` proved all 142 outputs and the next states,
 clocks and resets of all 4,731 registers equal to the synthesis of the
 patched RTL; ``crossings`` found no unlisted crossing, with the 16 new
 holding flops among the 80 qualified crossings of the counter copy.
 
-The longest checks of the sign-off command were the top's drc (5,242 s on the 1.1 top and
-4,809 s on the ECO's top, each beside other work), the mutant checks
+The longest checks of the sign-off command were the top's drc (5,242 s
+on the 1.1 top and 4,809 s on the ECO's top), the mutant checks
 (2,435 s and 2,868 s) and the tile's mutants (1,727 s).
 
 Own checks on the ECO's top in the same run: flat timing across the hierarchy gave setup
@@ -136,7 +145,15 @@ scan shift passed through all 11 chains (longest 5,328 flops, 72,724 bits
 compared) in both simulators; the four-state reset passed 2,973 checks on
 the patched RTL with idle and with unknown inputs; the floorplan check
 passed all nine items (chain 8 of 2,264 flops, 598 pins where the frozen
-list has them); the clock-gating check was still running.
+list has them); the clock-gating check passed its 12 runs on the patched RTL
+(16 gates of the top and 53 in each tile); and the hand-off checks
+passed: each of the six plain SDC files of the ECO's top within 0.001 ps
+of sign-off's slack at every port endpoint, its timing model within
+0.81 ps of the routed layout at SS and FF, the tile's model within 2.14 ps
+of flat timing at every tile edge (2.01 ps on the clock pins), and all
+598 signal pins where release 1.0's abstract has them. The 1.1 top's
+hand-off checks in the same run gave the same figures to the digits
+shown.
 
 Documents against the 1.2 views
 -------------------------------
@@ -161,7 +178,59 @@ type or reset columns.
 Hand-off
 --------
 
-``make handoff`` had not yet run.
+``make handoff`` wrote 28 files to ``build/handoff``, 14 for each level
+(GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF, plain SDC for
+both modes at three corners, scan chain list), and ``MANIFEST.tsv`` with
+each file's size, sha256, level, run and commit (f56fd9e68a00 for every
+file). The top is the ECO's (run ``tile-busy-eco``); the tile is that of
+release 1.1:
+
+===========================  =========  =================  ===========  ========================
+File                         Bytes      sha256 (first 16)  Level        Run
+===========================  =========  =================  ===========  ========================
+bpi_tile.gds                 49618048   600aadad321a9ae8   bpi_tile     2026-12-24_tile_route_si
+bpi_tile.v                   5097278    9c6bada2db8b6ce1   bpi_tile     2026-12-24_tile_route_si
+bpi_tile.spef                72446780   7a7004d76590aded   bpi_tile     2026-12-24_tile_route_si
+bpi_tile.lef                 112250     5df5303334407d16   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_ss.lib              1861016    aed39c8cff7fea99   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_tt.lib              1861822    d9b19620a17a59a0   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_ff.lib              1857459    4819e031a66366b7   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_func_ss.sdc         242781     04811614d6b60213   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_func_tt.sdc         242773     b0bf89f1d7fb5c46   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_func_ff.sdc         242655     ed12bdb398dca574   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_shift_ss.sdc        242489     8760193d686e763a   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_shift_tt.sdc        242481     c99c4661df5746e1   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_shift_ff.sdc        242363     78ed66d0bcaca8a7   bpi_tile     2026-12-24_tile_route_si
+bpi_tile_scan_chains.txt     105944     8d7654230bf3df7b   bpi_tile     2026-12-24_tile_route_si
+garfish_bpi.gds              134017282  68f2466801bb7b56   garfish_bpi  tile-busy-eco
+garfish_bpi.v                11599616   23dc7ee714b25ef4   garfish_bpi  tile-busy-eco
+garfish_bpi.spef             87590354   7f059e729e46f58b   garfish_bpi  tile-busy-eco
+garfish_bpi.lef              146050     7df71c8c41323147   garfish_bpi  tile-busy-eco
+garfish_bpi_ss.lib           1559890    96ab8442688e832a   garfish_bpi  tile-busy-eco
+garfish_bpi_tt.lib           1578118    fa9b2ee5620801fe   garfish_bpi  tile-busy-eco
+garfish_bpi_ff.lib           1555584    d7ac14f5e2690c95   garfish_bpi  tile-busy-eco
+garfish_bpi_func_ss.sdc      189691     67eda893529641db   garfish_bpi  tile-busy-eco
+garfish_bpi_func_tt.sdc      189679     3efd5f56481824a6   garfish_bpi  tile-busy-eco
+garfish_bpi_func_ff.sdc      189682     0a41d8a4e5b83817   garfish_bpi  tile-busy-eco
+garfish_bpi_shift_ss.sdc     190181     c651aea3ee30f64c   garfish_bpi  tile-busy-eco
+garfish_bpi_shift_tt.sdc     190190     f29533cb3d688f4a   garfish_bpi  tile-busy-eco
+garfish_bpi_shift_ff.sdc     190193     a8d346eb2207e560   garfish_bpi  tile-busy-eco
+garfish_bpi_scan_chains.txt  2748806    3fcd36fb2993648f   garfish_bpi  tile-busy-eco
+===========================  =========  =================  ===========  ========================
+28 {'f56fd9e68a00'}
+
+Before it copied anything, ``make handoff`` compared the ECO's abstract
+with the 1.1 top's and found them equal: ``garfish_bpi.lef`` is byte for
+byte that of releases 1.0 and 1.1 (7df71c8c41323147...), and so is
+``bpi_tile.lef`` (5df5303334407d16...). The comparison was seen to fail on
+a changed 1.1 LEF (run record of the ECO). The tile's netlist and its
+three Liberty files have the sha256 of release 1.1. The tile's GDS and
+SPEF carry the time at which they were written, and its plain SDC files
+and scan list name the commit in their first line, so their sha256
+differs from 1.1's. The top's Liberty files, netlist, SPEF, SDC
+files and scan list are new, since the ECO added the register's logic
+and 16 flops to chain 8; the scan list of the top gives chain 8 at 2,264
+flops.
 
 Not run or still open
 ---------------------

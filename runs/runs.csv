@@ -47,3 +47,6 @@ release-1.1,bpi_tile,signoff,113.5,0,7.9,,0,3527,66,25680,make signoff --release
 release-1.1,garfish_bpi,signoff,46.9,0,10.3,,0,7139,77,57593,make signoff --release and make handoff from a clean checkout of 4c6432b; SIGNOFF PASS; DEF identical to top-route-12; 28 hand-off files; windowed crosstalk setup +11.3 ps SS hold +5.4 ps FF
 tile-busy-eco,garfish_bpi_tile_busy,final,54.3,0,9.2,,0,103314,77,57773,TILE_BUSY ECO on the routed top of top-route-12: 180 cells added in free sites (66 repeaters at a 120 um pitch; 16 holding flops in chain 8); 0 moved or resized; 268 nets routed by the script; no repair round; windowed setup +7.0 ps SS in the ECO session and +6.2 ps in the crosstalk estimate; LEF equal to 1.1
 tile-busy-eco,garfish_bpi_tile_busy,signoff,45.0,0,9.0,,0,7161,77,57773,make signoff-eco with --record; SIGNOFF PASS (30 checks); frozen pins/pin order/outline/placement kept; cells_added 180 cells_moved 0 nets_rerouted 840; equivalence against the patched RTL; mutants 28/30 and 14/20; windowed crosstalk setup +6.2 ps SS hold +5.4 ps FF
+release-1.2,bpi_tile,signoff,113.5,0,7.9,,0,3527,66,25680,make signoff --release from a clean checkout of f56fd9e; SIGNOFF PASS; DEF identical to 2026-12-24_tile_route_si (the tile of release 1.1)
+release-1.2,garfish_bpi,signoff,46.9,0,10.3,,0,7139,77,57593,make signoff --release from a clean checkout of f56fd9e; SIGNOFF PASS on the 1.1 top that the ECO starts from; DEF identical to top-route-12
+release-1.2,garfish_bpi_tile_busy,signoff,45.0,0,9.0,,0,7161,77,57773,make signoff --release and make handoff from a clean checkout of f56fd9e; SIGNOFF PASS (30 checks); DEF identical to tile-busy-eco; cells_added 180 cells_moved 0 nets_rerouted 840; windowed crosstalk setup +6.2 ps SS hold +5.4 ps FF; 28 hand-off files; LEF equal to 1.1's
