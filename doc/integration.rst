@@ -398,11 +398,11 @@ reset is low.
 =============  ========================================  ==========================================
 Reset          Minimum low time                          Alone, it
 =============  ========================================  ==========================================
-core_rst_n     40 core_clk cycles, and at least          discards all accepted jobs, beats in flight
-               3 pclk cycles                             and results, and clears the counters. CTRL,
-                                                         TILE_DISABLE and the patch buffer keep their
-                                                         contents, but an interrupted fill must be
-                                                         sent again.
+core_rst_n     40 core_clk cycles, and at least          discards all accepted jobs and results, and
+               3 pclk cycles                             clears the counters. Beats already accepted
+                                                         are still written. CTRL, TILE_DISABLE and
+                                                         the patch buffer keep their contents, but an
+                                                         interrupted fill must be sent again.
 presetn        4 pclk cycles                             clears CTRL and TILE_DISABLE, so jobs stop
                                                          being accepted and those accepted complete.
                                                          An APB access in progress is dropped.
@@ -413,8 +413,9 @@ A reset reaches ``job_ready``, ``fill_ready`` and ``res_valid`` (or
 behind them one edge later. After ``core_rst_n`` rises, ``job_ready`` and
 ``fill_ready`` rise within four core cycles, and after ``presetn`` rises the
 first APB access may start in the next pclk cycle. The interface
-description (section Resets) gives the outcome of each case, including a
-counter read that meets a core reset.
+description (section Resets) gives the edge at which such an access counts
+as starting and the outcome of each case, including a counter read that
+meets a core reset.
 
 Note that after ``presetn``, and so after power-up, the block takes no job
 until software sets ENABLE (CTRL bit 0), and that the patch buffer holds

@@ -29,7 +29,8 @@ A reset acts in two steps. In the first cycle of the synchronized reset the
 port flops drop ``job_ready``, ``fill_ready`` and ``res_valid`` (or
 ``apb_pready``). One cycle later the logic behind them is reset. A
 transfer that completed on the edge before ready or valid fell is taken
-into its register first, and is then discarded with everything else.
+into its register first. A job is then discarded with everything else,
+and a fill beat is written to the patch buffer.
 
 The synchronized reset is ORed into the enable of every clock gate, root
 and leaf, because flops behind a closed gate would otherwise never see a
